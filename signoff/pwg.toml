@@ -1,0 +1,30 @@
+# Sign-off configuration of the pwg block
+include = "signoff/pwg.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/pwg/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/pwg/base/6_final.odb"
+gds = "build/flow/results/asap7/pwg/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/pwg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/pwg_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
