@@ -200,9 +200,20 @@ Scaling
 
 The widths in the format table hold every intermediate value exactly. The
 largest row norm of Rq is 4 x 131,071 and a column of V has norm at most
-32,768 x 1.0001, so each W component stays within 2^34. The normalized u has
-components below 2^22 and norm below 2^24, and projections never increase the
-norm by more than the rounding, so u stays within s28 and rho within s28.
+32,768 x 1.0001, so each W component stays within s36 and neither the s44
+accumulator nor the s36 write-back ever saturates. The normalized u has
+components of at most 2^22 and norm of at most 2^24, and projections never
+increase the norm by more than the rounding, so u stays within s28 and rho
+within s28. The model asserts every one of these widths.
+
+The floor is relative to the column's own scale, because the column load brings
+every nonzero column to a largest component near 2^22. A column is therefore
+cut when its part outside the earlier columns is below about 2^-9 of its
+magnitude. That catches a column that is exactly or numerically dependent, such
+as R V0 for a single beam orthogonal to column 0, or every column of a zero
+covariance. A weak but independent direction, for example the rounding noise
+of a rank-2 covariance computed at rank 4, still leaves as a unit vector
+without a flag.
 
 Shadow slots
 ------------
