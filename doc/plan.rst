@@ -288,7 +288,10 @@ trigger count, by the Type II vector whose layer equals its rank minus one, and
 by the compute command. The snapshot count of each context counts applied
 snapshots. When a snapshot job starts with a nonzero trigger count T, the
 count goes to count + 1, and if that reaches T or more, the job triggers and
-the count returns to zero. With T = 0 snapshots never trigger. The count of
+the count returns to zero. A count of 255 therefore triggers at the next
+snapshot for any nonzero T. With T = 0 snapshots never trigger and the counts
+do not move. Only snapshots move the counts, so Type II triggers and commands
+leave them alone. The count of
 every context is readable and writable, so software can spread the triggers of
 many contexts over a trigger period (see `Cycle budget`_).
 
