@@ -178,7 +178,8 @@ writes to them do nothing. Fields not listed read as zero.
      - ``STATUS``
      - read
      - [0] ``READY`` (post-reset clear done), [1] ``BUSY`` (a context is
-       queued or computing, or a command is waiting), [3:2] shadow slots in use
+       queued or computing, the updater is running a job, or a command is
+       waiting), [3:2] shadow slots in use
      - 0
    * - 0xE03
      - ``FLAGS``
@@ -280,9 +281,13 @@ which the core synchronizer always sees.
 A core reset alone (``rst_n``) clears every covariance, register, queue,
 shadow slot and result. During it, and during the post-reset clear that
 follows, the core drives its acknowledge level high. A register request that
-was waiting then completes on the register port with read data zero and no
-effect, and the register port accepts no new request until the clear has ended
-and both levels are low. When ``rst_n`` rises, the block writes zero to all 240
+the core had not yet answered then completes on the register port with read
+data zero and no effect, and one that it had answered completes with its read
+data. The register port learns of the core reset when the acknowledge level
+has crossed, about two ``cfg_clk`` cycles after ``rst_n`` falls. A request
+raised before then also completes with read data zero and no effect, so the
+fabric must retry it. From then on the register port accepts no new request
+until the clear has ended and both levels are low. When ``rst_n`` rises, the block writes zero to all 240
 home words of every bank, which takes 240 cycles, and only then raises
 ``snapshot_ready`` and ``type2_ready`` (with ``ENABLE`` set). ``weight_valid``
 stays low from reset until a new result is ready.

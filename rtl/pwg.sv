@@ -64,6 +64,7 @@ module pwg #(
 
   pwg_cfg_port u_cfg_port (
     .cfg_clk    (cfg_clk),
+    .scan_en    (scan_en),
     .cfg_rst_n  (cfg_rst_n),
     .cfg_req    (cfg_req),
     .cfg_we     (cfg_we),
@@ -113,6 +114,7 @@ module pwg #(
 
   pwg_registers u_registers (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_n          (rst_n_q),
     .xfer_req       (xfer_req),
     .hold_we        (hold_we),
