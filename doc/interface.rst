@@ -242,8 +242,9 @@ Where requests meet
    * - Snapshot and Type II accepted in the same cycle
      - The snapshot is applied first.
    * - An input that would trigger while all three shadow slots are taken
-     - It waits at the head of its port. The other port keeps flowing, but an
-       input there for the same context waits too. Results follow acceptance
+     - It waits at the head of its port. The other port keeps flowing, but
+       its head waits too while an older input of the same context is still
+       buffered behind or at the waiting head. Results follow acceptance
        order.
    * - Compute or clear command against inputs of the same context
      - The order is free. The command is applied between two inputs, never in

@@ -298,9 +298,10 @@ many contexts over a trigger period (see `Cycle budget`_).
 Inputs are applied in the order in which the ports accepted them. A snapshot
 accepted in the same cycle as a Type II vector goes first. An input that would
 trigger while no shadow slot is free waits at the head of its port. The other
-port keeps flowing, except that an input for the same context as the waiting
-one also waits, so inputs of one context are always applied in acceptance
-order. Commands come from the other clock, so their place in the order against
+port keeps flowing, except that its head input also waits while any older
+input of the same context is still buffered on the waiting port, whether that
+input is the waiting head or queued behind it. Inputs of one context are
+therefore always applied in acceptance order. Commands come from the other clock, so their place in the order against
 inputs is free. Contexts are computed in the order of their triggers, one at a
 time, and their layers leave in that order, layer 0 first.
 
