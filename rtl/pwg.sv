@@ -169,6 +169,7 @@ module pwg #(
 
   pwg_input u_input (
     .clk              (clk),
+    .scan_en          (scan_en),
     .rst_n            (rst_n_q),
     .snapshot_valid   (snapshot_valid),
     .snapshot_ready   (snapshot_ready),
