@@ -12,30 +12,72 @@
     "rtl/pwg_sequencer.sv",
     "rtl/pwg_mac_lane.sv",
     "rtl/pwg_iterate_rf.sv",
+    "rtl/pwg_qr_seed_table.sv",
+    "rtl/pwg_qr_partial_products.sv",
+    "rtl/pwg_qr_compressor.sv",
+    "rtl/pwg_qr_square_rows.sv",
+    "rtl/pwg_qr_rsqrt.sv",
     "rtl/pwg_qr.sv",
     "rtl/pwg_result_rf.sv",
     "rtl/pwg.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0172, "target_ns": 1.0172},
-    {"port": "cfg_clk", "period_ns": 4.069, "target_ns": 4.069}
+    {
+      "port": "clk",
+      "period_ns": 1.0172,
+      "target_ns": 1.0172
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 4.069,
+      "target_ns": 4.069
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "pwg_tb",
-    "files": ["tb/pwg_tb.sv"],
+    "files": [
+      "tb/pwg_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pwg_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/pwg_func.sdc"]},
-  "goal": {"figure": "bench_context_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/pwg_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_context_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -423,7 +423,6 @@ module pwg #(
     .LANES (LANES)
   ) u_iterate (
     .clk           (clk),
-    .rst_n         (rst_n_q),
     .scan_en       (scan_en),
     .v0_load       (v0_load),
     .pass_first    (pass_first),
