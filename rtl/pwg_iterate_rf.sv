@@ -56,10 +56,11 @@ module pwg_iterate_rf #(
     return value[34:0] ^ {35{value[35]}};
   endfunction
 
-  logic [ROWS-1:0][COLUMNS-1:0][15:0] v_re;
-  logic [ROWS-1:0][COLUMNS-1:0][15:0] v_im;
-  logic [ROWS-1:0][COLUMNS-1:0][35:0] w_re;
-  logic [ROWS-1:0][COLUMNS-1:0][35:0] w_im;
+  // entries by index {row, column}
+  logic [ROWS*COLUMNS-1:0][15:0] v_re;
+  logic [ROWS*COLUMNS-1:0][15:0] v_im;
+  logic [ROWS*COLUMNS-1:0][35:0] w_re;
+  logic [ROWS*COLUMNS-1:0][35:0] w_im;
 
   // lane write-back per column
   logic [COLUMNS-1:0]             column_write;
@@ -116,8 +117,8 @@ module pwg_iterate_rf #(
         end
       end
 
-      assign v_re[i][c] = v_re_q;
-      assign v_im[i][c] = v_im_q;
+      assign v_re[COLUMNS*i+c] = v_re_q;
+      assign v_im[COLUMNS*i+c] = v_im_q;
 
       assign w_write = column_write[c] & (column_row[c] == 3'(i));
 
@@ -133,8 +134,8 @@ module pwg_iterate_rf #(
         w_im_q <= column_im[c];
       end
 
-      assign w_re[i][c] = w_re_q;
-      assign w_im[i][c] = w_im_q;
+      assign w_re[COLUMNS*i+c] = w_re_q;
+      assign w_im[COLUMNS*i+c] = w_im_q;
     end
   end
 
@@ -193,8 +194,8 @@ module pwg_iterate_rf #(
 
     always_comb begin
       if (column < 4'd4) begin
-        lane_v_re[l] = v_re[row][column[1:0]];
-        lane_v_im[l] = v_im[row][column[1:0]];
+        lane_v_re[l] = v_re[{row, column[1:0]}];
+        lane_v_im[l] = v_im[{row, column[1:0]}];
       end else begin
         lane_v_re[l] = '0;
         lane_v_im[l] = '0;
@@ -203,16 +204,16 @@ module pwg_iterate_rf #(
   end
 
   // QR reads
-  assign qr_w_re = w_re[qr_w_row][qr_w_col];
-  assign qr_w_im = w_im[qr_w_row][qr_w_col];
-  assign qr_v_rd_re = v_re[qr_v_rd_row][qr_v_rd_col];
-  assign qr_v_rd_im = v_im[qr_v_rd_row][qr_v_rd_col];
+  assign qr_w_re = w_re[{qr_w_row, qr_w_col}];
+  assign qr_w_im = w_im[{qr_w_row, qr_w_col}];
+  assign qr_v_rd_re = v_re[{qr_v_rd_row, qr_v_rd_col}];
+  assign qr_v_rd_im = v_im[{qr_v_rd_row, qr_v_rd_col}];
 
   // V by column, in the weight port's component order
   for (genvar c = 0; c < COLUMNS; c++) begin : gen_all_column
     for (genvar i = 0; i < ROWS; i++) begin : gen_all_row
-      assign v_all[256*c + 32*i +: 16] = v_re[i][c];
-      assign v_all[256*c + 32*i + 16 +: 16] = v_im[i][c];
+      assign v_all[256*c + 32*i +: 16] = v_re[COLUMNS*i+c];
+      assign v_all[256*c + 32*i + 16 +: 16] = v_im[COLUMNS*i+c];
     end
   end
 
