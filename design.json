@@ -49,6 +49,8 @@
   "bench": {
     "top": "pwg_tb",
     "files": [
+      "tb/pwg_tb_pkg.sv",
+      "tb/pwg_tb_protocol.sv",
       "tb/pwg_tb.sv"
     ],
     "inc": [],
