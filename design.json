@@ -13,10 +13,12 @@
     "rtl/pwg_mac_lane.sv",
     "rtl/pwg_iterate_rf.sv",
     "rtl/pwg_qr_seed_table.sv",
-    "rtl/pwg_qr_partial_products.sv",
     "rtl/pwg_qr_compressor.sv",
     "rtl/pwg_qr_square_rows.sv",
-    "rtl/pwg_qr_rsqrt.sv",
+    "rtl/pwg_qr_booth_rows.sv",
+    "rtl/pwg_qr_dot.sv",
+    "rtl/pwg_qr_multiplier.sv",
+    "rtl/pwg_qr_norm.sv",
     "rtl/pwg_qr.sv",
     "rtl/pwg_result_rf.sv",
     "rtl/pwg.sv"
@@ -59,7 +61,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=basic",
+      "+test=extremes",
+      "+test=type2",
+      "+test=order",
+      "+test=illegal",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=resets_core",
+      "+test=resets_config",
+      "+test=resets_both"
     ]
   },
   "spec": "doc/plan.rst",
