@@ -1,0 +1,79 @@
+# ORFS design configuration for the pwg block
+
+export DESIGN_NAME = pwg
+export DESIGN_NICKNAME = pwg
+export PLATFORM = asap7
+
+PWG_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+PWG_FLOW := $(PWG_ROOT)/flow
+PWG_SCRIPTS := $(PWG_FLOW)/scripts
+export PWG_CONSTRAINTS = $(PWG_FLOW)/constraints
+
+# Outline
+# The core is counted in placement sites (0.054 um) and rows (0.27 um) and is
+# set from the netlist at RTL freeze. The margin of 30 sites by 4 rows keeps the
+# die at exactly 1.5:1, because 30 x 0.054 is 1.5 times 4 x 0.27.
+# PWG_RTL_FROZEN turns the utilization report of the target check into a bar.
+export PWG_RTL_FROZEN = 0
+export PWG_CORE_SITES = 4530
+export PWG_CORE_ROWS = 604
+PWG_MARGIN_SITES = 30
+PWG_MARGIN_ROWS = 4
+PWG_OUTLINE := $(shell awk 'BEGIN { \
+  mx = $(PWG_MARGIN_SITES) * 0.054; my = $(PWG_MARGIN_ROWS) * 0.27; \
+  cx = $(PWG_CORE_SITES) * 0.054; cy = $(PWG_CORE_ROWS) * 0.27; \
+  printf "%.3f %.3f %.3f %.3f %.3f %.3f", mx, my, mx + cx, my + cy, 2 * mx + cx, 2 * my + cy }')
+export CORE_AREA = $(wordlist 1,4,$(PWG_OUTLINE))
+export DIE_AREA = 0 0 $(wordlist 5,6,$(PWG_OUTLINE))
+
+# Sources
+PWG_SOURCES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PWG_ROOT)/design.json"))["files"]))' 2>/dev/null)
+export VERILOG_FILES ?= $(addprefix $(PWG_ROOT)/,$(PWG_SOURCES))
+export SDC_FILE = $(PWG_CONSTRAINTS)/pwg_flow.sdc
+# ORFS unsets SDC_FILE before the clock tree, whose hook sources the SDC again by this name.
+export PWG_FLOW_SDC = $(SDC_FILE)
+
+# Memories
+export PWG_SRAM = fakeram_256x64
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(PWG_SRAM).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(PWG_SRAM).lib
+
+# Libraries and corners
+# The first threshold flavour gives the flops, tie cells and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# The stock adder map and ABC inside Yosys's synth give slow arithmetic at
+# 1 GHz on this kit, so both are left out and ORFS's own ABC pass maps for delay.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1017.2
+
+# Floorplan
+export FOOTPRINT_TCL = $(PWG_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PWG_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PWG_SCRIPTS)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(PWG_SCRIPTS)/keepouts.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(PWG_SCRIPTS)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PWG_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(PWG_SCRIPTS)/release_channels.tcl
+export POST_DETAIL_PLACE_TCL = $(PWG_SCRIPTS)/connect_supplies.tcl
+export PWG_SCAN_CHAINS = $(WORK_HOME)/scan_chains.txt
+
+# Routing
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,236 @@
+# Scan chain stitching by placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_chains 7
+set column_width 3.0
+
+# Port or driver that a clock pin's net comes from, through clock gates and buffers
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return "[$inst getName] ($master)"
+    }
+  }
+  return "none"
+}
+
+# Whether another flop of the same synchronizer feeds a flop's D input.
+# The walk stays inside the synchronizer, except through repeaters.
+proc fed_by_stage {inst parent} {
+  set pending [list [[$inst findITerm D] getNet]]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    set repeater [regexp {^(BUF|INV|HB)} $master]
+    if {!$repeater && [dotted_parent [$driver getName]] ne $parent} {
+      continue
+    }
+    if {[string match SDFH* $master]} {
+      return 1
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
+
+# Synchronizer instances, from the module names that synthesis derives from each instance path
+set synchronizers {}
+set netlist [open $::env(RESULTS_DIR)/1_2_yosys.v]
+while {[gets $netlist line] >= 0} {
+  if {[regexp {^module \\pwg_synchronizer\$[^.]+\.(\S+)} $line -> path]} {
+    lappend synchronizers $path
+  }
+}
+close $netlist
+
+# Instance path in the dotted form of those module names
+proc dotted_parent {name} {
+  set parent [join [lrange [split $name /] 0 end-1] /]
+  return [string map {/ . \\ {}} $parent]
+}
+
+# Scan flops by clock
+set flops [dict create clk {} cfg_clk {}]
+set first_stages {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_source [$inst findITerm CLK]]
+  if {![dict exists $flops $clock]} {
+    utl::error FLW 940 "Scan flop [$inst getName] is clocked from $clock."
+  }
+  lassign [$inst getLocation] x y
+  dict lappend flops $clock [list [$inst getName] $x $y]
+
+  set parent [dotted_parent [$inst getName]]
+  if {$parent in $synchronizers && ![fed_by_stage $inst $parent]} {
+    lappend first_stages [$inst getName]
+  }
+}
+utl::info FLW 941 "[llength $synchronizers] synchronizers, [llength $first_stages] first stages."
+
+# Snake order through a set of flops, in columns of about column_width
+proc snake {flops width} {
+  set flops [lsort -integer -index 1 $flops]
+  set x_min [lindex $flops 0 1]
+  set x_max [lindex $flops end 1]
+  set columns [expr {max(2, 2 * int(ceil(($x_max - $x_min) / (2.0 * $width))))}]
+  set count [llength $flops]
+  set ordered {}
+  for {set c 0} {$c < $columns} {incr c} {
+    set first [expr {$c * $count / $columns}]
+    set last [expr {($c + 1) * $count / $columns - 1}]
+    set column [lsort -integer -index 2 [lrange $flops $first $last]]
+    if {$c % 2 == 0} {
+      set column [lreverse $column]
+    }
+    lappend ordered {*}[lmap flop $column {lindex $flop 0}]
+  }
+  return $ordered
+}
+
+# A chain must not end on a synchronizer's first stage, whose output would then reach a port
+proc move_first_stage_off_end {chain first_stages} {
+  set last [expr {[llength $chain] - 1}]
+  set i $last
+  while {$i >= 0 && [lindex $chain $i] in $first_stages} {
+    incr i -1
+  }
+  if {$i < 0} {
+    utl::error FLW 942 "A chain holds only synchronizer first stages."
+  }
+  if {$i != $last} {
+    set swap [lindex $chain $i]
+    lset chain $i [lindex $chain $last]
+    lset chain $last $swap
+  }
+  return $chain
+}
+
+# Chain order
+# Chains 0 to 6 share the clk flops in equal lengths and chain 7 takes the
+# cfg_clk flops. Each clk chain covers one vertical stripe of the core and
+# snakes through it in columns 3 um wide, so that each hop is short.
+set chains {}
+set core_flops [lsort -integer -index 1 [dict get $flops clk]]
+set count [llength $core_flops]
+for {set k 0} {$k < $core_chains} {incr k} {
+  set stripe [lrange $core_flops [expr {$k * $count / $core_chains}] [expr {($k + 1) * $count / $core_chains - 1}]]
+  lappend chains [move_first_stage_off_end [snake $stripe [expr {$column_width * $dbu}]] $first_stages]
+}
+lappend chains [move_first_stage_off_end [snake [dict get $flops cfg_clk] [expr {$column_width * $dbu}]] $first_stages]
+
+# Port pin or port buffer input that carries an output port's value
+proc output_load {bterm} {
+  set load $bterm
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $load
+    }
+    set load [[$driver getInst] findITerm A]
+    set net [$load getNet]
+  }
+  return $load
+}
+
+# Net that an input port drives, through any port buffer
+proc input_net {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
+    $bterm connect $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      set net [[$buffer findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# Stitch
+set order [open $::env(PWG_SCAN_CHAINS) w]
+puts $order "# chain position instance"
+set k 0
+foreach chain $chains {
+  set previous [input_net [$block findBTerm "scan_in\[$k\]"]]
+  set position 0
+  foreach name $chain {
+    set inst [$block findInst $name]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "${name}_scan"]
+      [$inst findITerm QN] connect $previous
+    }
+    puts $order "$k $position $name"
+    incr position
+  }
+
+  # The RTL ties the scan output low; the chain's last flop takes over from the tie
+  set load [output_load [$block findBTerm "scan_out\[$k\]"]]
+  set tied [$load getNet]
+  $load disconnect
+  $load connect $previous
+  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    set rest [$tied getITerms]
+    set tie [[lindex $rest 0] getInst]
+    if {[llength $rest] == 1 && [string match TIELO* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tied
+    }
+  }
+  utl::info FLW 944 "Chain $k: [llength $chain] flops, last [lindex $chain end]"
+  incr k
+}
+close $order

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. WNS and TNS are setup slack at SS in the functional mode, hold is
+the worst hold slack at FF, overflow is global-route overflow, and area is the
+standard-cell area. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - Flow trial
+     - none
+     - detailed placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Flow trials <flow_trial.rst>`_
+   * - First synthesis
+     - 925a354, QR RTL uncommitted
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 17,345
+     - `First synthesis <synth_first.rst>`_
+   * - First placement
+     - 925a354, QR RTL uncommitted
+     - detailed placement
+     - -62.9
+     - -3.07
+     - -
+     - -
+     - -
+     - 18,086
+     - `First placement <place_first.rst>`_
+   * - Turned bank
+     - same database, one bank turned
+     - target check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Target check on a turned bank <check_targets_fault.rst>`_
