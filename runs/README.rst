@@ -59,3 +59,13 @@ standard-cell area. A dash means the stage did not produce the figure.
      - -
      - -
      - `Target check on a turned bank <check_targets_fault.rst>`_
+   * - First mutants
+     - af3af12
+     - bench and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `First mutant run <mutants_first.rst>`_
