@@ -55,12 +55,13 @@ tests by their file under ``tests/unit``, and model tests by
      - medium
      - The clear is an updater job of its own, and so is the compute command's
        copy.
-     - ``test=commands``
+     - not covered yet: no bench run issues a clear while inputs of the same
+       context stream
    * - 6
      - Commands for contexts 48 to 63 alias other contexts' words.
      - medium
      - Such commands and rank writes do nothing and set an error flag.
-     - ``test=commands``
+     - ``test=illegal``
    * - 7
      - The updater's read and write-back collide in one bank when jobs are not
        back to back.
@@ -82,7 +83,7 @@ tests by their file under ``tests/unit``, and model tests by
      - medium
      - The lane count is the one nearest 50,000 cells among those that meet
        1,400 cycles.
-     - first synthesis, recorded in ``runs/``
+     - first synthesis, ``runs/synth_first.rst``
    * - 10
      - The cycle budget counted too few lost reads.
      - low
@@ -137,11 +138,13 @@ tests by their file under ``tests/unit``, and model tests by
        request with no effect. The register port starts a request only while
        the acknowledge level is low, and the core abandons a request whose
        level falls before it completes.
-     - ``test=resets``, ``tests/unit/pwg_registers_tb.sv``
+     - ``test=resets_core``, ``test=resets_config``, ``test=resets_both``,
+       ``tests/unit/pwg_registers_tb.sv``
    * - R6
      - Rank, k or m written in the middle of a job or computation gives results
        that match no order.
      - medium
      - k and m are captured when a job starts, and the rank is stored with the
        shadow slot. Register writes affect only later jobs and triggers.
-     - ``test=commands``
+     - not covered yet: no bench run writes a rank, k or m during a job or a
+       computation
