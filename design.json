@@ -68,10 +68,11 @@
       "+test=order",
       "+test=illegal",
       "+test=registers",
-      "+test=backpressure",
-      "+test=resets_core",
-      "+test=resets_config",
-      "+test=resets_both"
+      "+test=backpressure +seed=3",
+      "+test=resets_core +seed=4",
+      "+test=resets_both +seed=5",
+      "+test=resets_config +seed=6",
+      "+test=resets_config +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

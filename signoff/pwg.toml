@@ -28,3 +28,5 @@ reason = "scan flops are swapped in and stitched by the flow after global placem
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

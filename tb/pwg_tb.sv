@@ -1441,6 +1441,50 @@ module pwg_tb;
     wait_applied();
   endtask
 
+  // A clear meets a snapshot of the same context in the updater. With k = 0
+  // the context then holds either zero or the snapshot's outer product in
+  // every entry, never a mix. The entries span the updater's order.
+  int order_samples [8] = '{0, 4, 16, 33, 3, 15, 18, 35};
+
+  task automatic clear_against_update();
+    logic [255:0] h;
+    logic [63:0] product;
+    logic [31:0] data;
+    int zero_words;
+    int product_words;
+    int cleared_last;
+    cleared_last = 0;
+    config_write(ADDRESS_CONTROL, control_word(1'b1, 0, 0, 0));
+    for (int delay = 0; delay < 48; delay += 4) begin
+      h = random_vector(20000);
+      fork
+        config_write(ADDRESS_COMMAND, command_word(OPERATION_CLEAR, 3));
+        begin
+          wait_cycles(delay);
+          offer(PORT_SNAPSHOT, 3, 0, h);
+        end
+      join
+      wait_applied();
+      wait_cycles(100);
+      zero_words = 0;
+      product_words = 0;
+      foreach (order_samples[n]) begin
+        product = outer_product_entry(h, order_samples[n]);
+        for (int part = 0; part < 2; part++) begin
+          config_read(covariance_address(3, order_samples[n], part), data);
+          zero_words += data == '0;
+          product_words += data == (part == 0 ? product[31:0] : product[63:32]);
+        end
+      end
+      if (zero_words != 16 && product_words != 16) begin
+        error($sformatf("snapshot offered %0d cycles into a clear left %0d of 16 words zero and %0d as its own",
+                        delay, zero_words, product_words));
+      end
+      cleared_last += zero_words == 16;
+    end
+    $display("clear against a snapshot: the clear was applied last in %0d of 12 trials", cleared_last);
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     int log_start;
@@ -1538,6 +1582,7 @@ module pwg_tb;
     wait_applied();
 
     covariance_during_updates();
+    clear_against_update();
 
     // write 1 to clear
     offer(PORT_SNAPSHOT, 60, 0, random_vector(1000));
