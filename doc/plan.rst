@@ -476,6 +476,13 @@ sites of 0.054 um by 480 rows of 0.27 um, 25,194 um2). The eight macros take
 50,000 standard cells, of which about 9,000 are scan flops. The outline is
 fixed from the frozen netlist's cell area, on the site and row grid.
 
+The first synthesis came out at about 2.2 times that cell area, mostly in the
+QR normalizer, so the cells and macros would have filled 91% of that core
+before scan and repair. Until RTL freeze the core is therefore sized from the
+current netlist at 54%, which gives 4,530 sites by 604 rows (244.62 x
+163.08 um) inside a die of 247.86 x 165.24 um, still exactly 1.5:1. The
+regions below keep their order and proportions on the larger outline.
+
 .. list-table::
    :header-rows: 1
 

@@ -69,3 +69,13 @@ standard-cell area. A dash means the stage did not produce the figure.
      - -
      - -
      - `First mutant run <mutants_first.rst>`_
+   * - Second placement
+     - af3af12
+     - detailed placement
+     - -12.0
+     - -0.13
+     - -
+     - -
+     - -
+     - 15,629
+     - `Second placement <place_second.rst>`_

@@ -9,8 +9,6 @@ placement parasitics and ideal clocks, with the scan flops, clock gates,
 derates and uncertainty in. The SRAM model has typical timing only, so any
 figure on an SRAM path is an estimate.
 
-.. image:: place.png
-
 Results
 -------
 

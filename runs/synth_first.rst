@@ -124,7 +124,7 @@ smaller).
 The netlist is 2.6 times the planned 50,000 cells and its 17,345 um2 of
 standard cells are 2.2 times the planned 8,000 um2. The QR normalizer and its
 arithmetic modules hold 81,000 of the cells, and the MAC lanes only 15,000.
-About 12,000 of the cells are ABC's buffers, which timing-driven placement
+About 13,000 of the cells are ABC's buffers, which timing-driven placement
 removes again. At the planned core of 194.4 x 129.6 um the cells and
 macros would fill 91% of the core before any scan swap or repair, so that
 outline can't be placed.
