@@ -26,6 +26,33 @@ function:
 	$(SIGNOFF) run signoff/pwg.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
 
 include flow/Makefile.flow
+-include flow/Makefile.sims
+-include flow/Makefile.reports
+
+# Sign-off: every stage from the checkout to GDS, the sign-off command with
+# every group in both modes, and the project's own checks. Each check runs
+# whatever the others gave, and the target fails if any of them failed.
+PWG_SIGNOFF_CHECKS := scan-sim reset-sim report-loops check-signoff-targets check-final-targets
+
+signoff: finish
+	@mkdir -p build/signoff
+	@rm -f build/signoff/own_checks.txt
+	@$(SIGNOFF) run signoff/pwg.toml -j $(JOBS) --out build/signoff/pwg 2>&1 | tee build/signoff/pwg.log | tail -60; \
+	  echo "signoff $$( [ $${PIPESTATUS[0]} -eq 0 ] && echo exit-0 || echo FAIL ): $$(tail -1 build/signoff/pwg.log)" >> build/signoff/own_checks.txt
+	@for check in $(PWG_SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then \
+	    echo "$$check PASS" >> build/signoff/own_checks.txt; \
+	  else \
+	    echo "$$check FAIL (build/signoff/$$check.log)" >> build/signoff/own_checks.txt; \
+	  fi; \
+	done
+	@cat build/signoff/own_checks.txt
+	@! grep -q FAIL build/signoff/own_checks.txt
+	@grep -q 'SIGNOFF PASS' build/signoff/pwg.log
+
+# Floorplan and scan targets on the final database
+check-final-targets:
+	PWG_DATABASE=$(PWG_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-targets
 
 ci:
 	bash .ci/run

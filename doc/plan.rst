@@ -478,10 +478,14 @@ fixed from the frozen netlist's cell area, on the site and row grid.
 
 The first synthesis came out at about 2.2 times that cell area, mostly in the
 QR normalizer, so the cells and macros would have filled 91% of that core
-before scan and repair. Until RTL freeze the core is therefore sized from the
-current netlist at 54%, which gives 4,530 sites by 604 rows (244.62 x
-163.08 um) inside a die of 247.86 x 165.24 um, still exactly 1.5:1. The
-regions below keep their order and proportions on the larger outline.
+before scan and repair. The outline was therefore set at RTL freeze from the
+frozen netlist by ``make outline`` (``flow/scripts/outline.tcl``). It counts
+15,918 um2 of standard cells, with each of the 12,309 flops at the area of its
+scan flop, and 5,618 um2 of macros. The smallest core on the grid that holds
+them at 54% is 4,530 sites by 604 rows (244.62 x 163.08 um, 53.99%), inside a
+die of 247.86 x 165.24 um. A 1.5:1 core on this grid needs 7.5 sites per row,
+so the row count is even. The regions below keep their order and proportions
+on the larger outline.
 
 .. list-table::
    :header-rows: 1

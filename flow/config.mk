@@ -9,12 +9,14 @@ PWG_FLOW := $(PWG_ROOT)/flow
 PWG_SCRIPTS := $(PWG_FLOW)/scripts
 export PWG_CONSTRAINTS = $(PWG_FLOW)/constraints
 
+# Target check
+# PWG_RTL_FROZEN turns the utilization report of the target check into a bar.
+export PWG_RTL_FROZEN = 1
+
 # Outline
 # The core is counted in placement sites (0.054 um) and rows (0.27 um) and is
 # set from the netlist at RTL freeze. The margin of 30 sites by 4 rows keeps the
 # die at exactly 1.5:1, because 30 x 0.054 is 1.5 times 4 x 0.27.
-# PWG_RTL_FROZEN turns the utilization report of the target check into a bar.
-export PWG_RTL_FROZEN = 0
 export PWG_CORE_SITES = 4530
 export PWG_CORE_ROWS = 604
 PWG_MARGIN_SITES = 30
@@ -65,6 +67,7 @@ export POST_MACRO_PLACE_TCL = $(PWG_SCRIPTS)/keepouts.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(PWG_SCRIPTS)/pdn.tcl
+export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -75,5 +78,20 @@ export PRE_DETAIL_PLACE_TCL = $(PWG_SCRIPTS)/release_channels.tcl
 export POST_DETAIL_PLACE_TCL = $(PWG_SCRIPTS)/connect_supplies.tcl
 export PWG_SCAN_CHAINS = $(WORK_HOME)/scan_chains.txt
 
+# Clock tree
+# Strong buffers on M5 keep the insertion delay within 350 ps. The tree's own
+# timing repair is skipped, because the port budgets follow the built tree and
+# are set again in the hook that runs after it.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL = $(PWG_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(PWG_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 12
+
 # Routing
-export MAX_ROUTING_LAYER = M7
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
+
+# Finish
+# Signoff reads M8 and M9 with resistance, the platform without
+export PRE_FINAL_REPORT_TCL = $(PWG_SCRIPTS)/final_layers.tcl

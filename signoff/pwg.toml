@@ -30,3 +30,19 @@ mode = "func"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Register port crossings between cfg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.xfer_req", "u_registers.xfer_ack"]
+reason = "request and acknowledge levels of the four-phase handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.hold_we", "u_cfg_port.hold_wdata", "u_cfg_port.hold_addr"]
+reason = "held while the request level is high; the core loads them only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.resp_data"]
+reason = "held while the acknowledge level is high; the port loads it only after the synchronized acknowledge rises"

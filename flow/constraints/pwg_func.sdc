@@ -5,6 +5,10 @@ create_clock -name clk -period 1017.2 [get_ports clk]
 create_clock -name cfg_clk -period 4069.0 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# Clock pins may see at most 60 ps of slew at the typical corner. The tree is
+# built and repaired at the slow corner, where the same buffers are about a
+# quarter slower, so the bound here is 75 ps.
+set_max_transition -clock_path 75 [all_clocks]
 
 # Scan enable
 if {![info exists ::pwg_scan_en_free]} {
@@ -14,7 +18,11 @@ if {![info exists ::pwg_scan_en_free]} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without the driving cell, because the
+# timing model would count it into every arc.
+if {![info exists ::pwg_timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Derates

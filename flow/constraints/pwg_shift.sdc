@@ -5,6 +5,7 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+set_max_transition -clock_path 75 [all_clocks]
 
 # Scan enable
 # scan_en is held high, so every scan flop takes its scan input.
