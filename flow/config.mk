@@ -79,10 +79,12 @@ export POST_DETAIL_PLACE_TCL = $(PWG_SCRIPTS)/connect_supplies.tcl
 export PWG_SCAN_CHAINS = $(WORK_HOME)/scan_chains.txt
 
 # Clock tree
-# Strong buffers on M5 keep the insertion delay within 350 ps. The tree's own
-# timing repair is skipped, because the port budgets follow the built tree and
-# are set again in the hook that runs after it.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Strong SLVT buffers, clock wires estimated on M5 and copies of the large
+# clock gates keep the insertion delay within 350 ps. With LVT buffers the
+# slowest sink was 383 ps at SS after the tree, and with SLVT 337 ps. The
+# tree's own timing repair is skipped, because the port budgets follow the
+# built tree and are set again in the hook that runs after it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(PWG_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(PWG_SCRIPTS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -90,6 +92,7 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 12
 
 # Routing
+export POST_GLOBAL_ROUTE_TCL = $(PWG_SCRIPTS)/grt_finish.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 
 # Finish

@@ -1,6 +1,8 @@
 # Sign-off configuration of the pwg block
 include = "signoff/pwg.limits.toml"
 design = "design.json"
+# about 115,000 placed cells: every tool gets four times its usual time
+patience = 4
 
 [files]
 synth = "build/flow/results/asap7/pwg/base/1_2_yosys.v"

@@ -1,11 +1,11 @@
-# SRAM clock pins onto the register tree, then timing repair with the tree built
+# SRAM clock buffers, then timing repair with the tree built
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Whether a leaf net reaches the port through buffers only, with no clock gate
-# and an even number of inverters
-proc ungated_leaf {net port} {
+# Whether a clock net reaches the port through buffers only, with no clock
+# gate and an even number of inverters
+proc ungated_net {net port} {
   set inversions 0
   while {1} {
     foreach bterm [$net getBTerms] {
@@ -38,45 +38,58 @@ proc ungated_leaf {net port} {
   }
 }
 
-# Flop clock pins with their places
-set flop_clocks {}
+# SRAM clock buffers
+# Each SRAM gets its own clock buffer beside its clock pin, whose large load
+# would otherwise slow a leaf of the tree. The buffer is fed from the ungated
+# net at the input of the nearest clock gate, which is in the bank's pin
+# channel, so the SRAM is clocked a little before the gated registers that
+# write and read it. That skew adds to the hold margin at the SRAM's inputs and
+# to the setup margin of its read path.
+set gate_inputs {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-    continue
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm CLK]
+    lassign [$iterm getAvgXY] found x y
+    lappend gate_inputs [list $x $y [$iterm getNet]]
   }
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  lappend flop_clocks [list $x $y [$iterm getNet]]
 }
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
-# Each SRAM takes the leaf net of the nearest flop on the ungated clock
+set sram_index 0
 foreach entry $::pwg_sram_clocks {
   lassign $entry name old_net
   set inst [$block findInst $name]
   set iterm [$inst findITerm clk]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set candidates {}
-  foreach flop $flop_clocks {
-    lassign $flop x y net
+  foreach gate_input $gate_inputs {
+    lassign $gate_input x y net
     lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
   }
-  set leaf "NULL"
+  set source "NULL"
   foreach candidate [lsort -integer -index 0 $candidates] {
     set net [lindex $candidate 1]
-    if {[ungated_leaf $net clk]} {
-      set leaf $net
+    if {[ungated_net $net clk]} {
+      set source $net
+      set distance [lindex $candidate 0]
       break
     }
   }
-  if {$leaf eq "NULL"} {
-    error "no ungated leaf of clk found for SRAM $name"
+  if {$source eq "NULL"} {
+    error "no ungated clock gate input found for SRAM $name"
   }
-  $iterm connect $leaf
-  puts "SRAM $name clock pin joins [$leaf getName], [format %.1f [expr {double([lindex $candidate 0]) / $dbu}]] um from its nearest such flop"
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clkbuf_$sram_index"]
+  set net [odb::dbNet_create $block "sram_clk_$sram_index"]
+  incr sram_index
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {$pin_x - [$buffer_master getWidth]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "SRAM $name clock buffer fed from [$source getName], [format %.1f [expr {double($distance) / $dbu}]] um away"
 }
+detailed_placement
 
 # Timing repair against the built tree. SDC_FILE is unset at this stage, so the
 # constraints come by the project's own name, and the port budgets then follow
@@ -86,6 +99,10 @@ source $::env(PWG_FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# SLVT share, with room for the repairs at global route
+source [file join [file dirname [info script]] slvt_recover.tcl]
+pwg_recover_slvt 34.0 50
 check_placement -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
