@@ -38,10 +38,14 @@ if {abs($die_ratio - 1.5) > 1e-6} {
   fail "die is [format %.4f $die_ratio]:1, not 1.5:1"
 }
 
-# Utilization, counting cells, taps and macros over the core
+# Utilization, counting cells, taps and macros over the core, without the
+# filler and decap cells of a routed database
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / [$core area]}]
