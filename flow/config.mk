@@ -92,6 +92,7 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 12
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PWG_SCRIPTS)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PWG_SCRIPTS)/grt_finish.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 

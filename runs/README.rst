@@ -3,8 +3,10 @@ Runs
 
 Each row is one run of the flow or of the sign-off command that decided
 something. WNS and TNS are setup slack at SS in the functional mode, hold is
-the worst hold slack at FF, overflow is global-route overflow, and area is the
-standard-cell area. A dash means the stage did not produce the figure.
+the worst hold slack that the flow reads over SS and FF, overflow is
+global-route overflow, and area is the standard-cell area without taps and
+fill. Flow figures use the flow's own parasitics, not sign-off's. A dash
+means the stage did not produce the figure.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +81,53 @@ standard-cell area. A dash means the stage did not produce the figure.
      - -
      - 15,629
      - `Second placement <place_second.rst>`_
+   * - Clock tree, first run
+     - a50eb0e
+     - repair after the tree, stopped
+     - -408.1
+     - -136.4
+     - -
+     - -
+     - -
+     - -
+     - `Clock tree trials <cts_first.rst>`_
+   * - Clock tree, second run
+     - a50eb0e with the scan enable fix
+     - hold repair after the tree, stopped
+     - +10.1
+     - 0
+     - -182.8
+     - -
+     - -
+     - -
+     - `Clock tree trials <cts_first.rst>`_
+   * - Clock tree trials A to D
+     - working tree
+     - tree only, no repair
+     - -94.1 (D)
+     - -
+     - -52.1 (D)
+     - -
+     - -
+     - -
+     - `Clock tree trials <cts_first.rst>`_
+   * - Clock tree, third run
+     - a80d025
+     - clock tree and repair
+     - +10.0
+     - 0
+     - +12.0
+     - -
+     - -
+     - 16,808
+     - `Clock tree trials <cts_first.rst>`_
+   * - First route
+     - a80d025
+     - global route, then detailed route
+     - +10.25
+     - 0
+     - +12.0
+     - 0
+     - -
+     - 16,835
+     - `First route <route_first.rst>`_
