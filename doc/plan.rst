@@ -461,10 +461,20 @@ register and every output leaves one.
 
 The core clock tree must reach every flop and SRAM clock pin within 350 ps.
 The root is the centre of the middle band and the farthest sink is about
-120 um away, so the tree is built with strong buffers and clock wire RC taken
-from M5. The SRAM clock pins are hung on the register tree rather than on a
-separate macro tree, so the banks and the registers beside them see the same
-arrival.
+120 um away, so the tree is built with strong SLVT buffers (BUFx16f and
+BUFx12f) and clock wire RC taken from M5. A clock gate with more than 64
+registers is copied before the tree is built, and its registers are split by
+place among the copies. Without that, the QR normalizer's gate with 1,724
+registers needs a deep branch, and the tree builder delays every other
+branch to match it. The gates use the kit's LVT clock gate.
+
+The SRAM clock pins are taken off the clock net before the tree is built, so
+that they do not get a separate macro tree. After the tree, each SRAM gets a
+clock buffer beside its clock pin, fed from the ungated net at the input of
+the nearest clock gate in its bank's pin channel. The SRAM is then clocked
+some 30 to 80 ps before the gated registers that write and read it, which
+adds to the hold margin at its inputs and to the setup margin of its read
+path. The measured insertion delays are in the run records.
 
 Floorplan
 ---------

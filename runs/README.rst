@@ -123,7 +123,7 @@ means the stage did not produce the figure.
      - `Clock tree trials <cts_first.rst>`_
    * - First route
      - a80d025
-     - global route, then detailed route
+     - detailed route, stopped on off-track SRAM pins
      - +10.25
      - 0
      - +12.0

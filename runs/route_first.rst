@@ -47,3 +47,35 @@ that left 10,417 tie cells with one load each, with no cell moved more than
 1.6 um. The detailed route below was started before this fix, so its
 database still has the shared tie cells, and the next run of the flow redoes
 global routing.
+
+Detailed route
+--------------
+
+Detailed routing stopped after 20 minutes (27.9 GB peak), in its first
+iteration, on pins of the north SRAM row::
+
+    [WARNING DRT-0418] Term u_arbiter/gen_bank\[3\].u_sram/u_macro/addr_in[5] has no pins on routing grid
+    [ERROR DRT-0255] Maze Route cannot find path of net u_arbiter/gen_bank\[2\].wdata\[14\] in worker of routeBox ( 143640 143640 ) ( 147630 147630 ).
+    Error: detail_route.tcl, 54 DRT-0255
+
+The warning came for all 139 signal pins of each of banks 0 to 3, and for
+none of the south row. The SRAM's pins are on M4, whose tracks start at 12
+and repeat every 48 database units (0.048 um). A pin of the south row lies
+at y = 4,908, on a track, and one of the north row at y = 160,212, half a
+track off. The row height of 0.27 um is 270 units, which is 30 modulo the
+track pitch, so the north row, placed flush with the core's edge on the row
+grid, landed between tracks.
+
+``flow/scripts/macro_place.tcl`` now moves a row down by whole placement
+rows until its pins lie on the M4 tracks, at most seven; the north row moves
+four rows (1.08 um) and the south row stays. ``flow/scripts/check_targets.tcl``
+checks every macro pin against the tracks and allows the north row up to
+eight rows below the edge. On the old placed database it fails::
+
+    FAIL bank 0 pin rd_out[0] is off the M4 tracks
+    FAIL bank 1 pin rd_out[0] is off the M4 tracks
+    FAIL bank 2 pin rd_out[0] is off the M4 tracks
+    FAIL bank 3 pin rd_out[0] is off the M4 tracks
+    FAIL 4 targets missed
+
+The flow was started again from the floorplan with both fixes.

@@ -75,8 +75,20 @@ dict for {index inst} $banks {
   if {[$inst getOrient] ne [dict get $orientations $index]} {
     fail "$name is [$inst getOrient], expected [dict get $orientations $index]"
   }
-  if {$index < 4 && [$core yMax] - [$box yMax] >= $row_height} {
+  # Up to seven rows lower, to put the pins on the M4 tracks
+  if {$index < 4 && [$core yMax] - [$box yMax] >= 8 * $row_height} {
     fail "$name is not flush with the core's north edge"
+  }
+  set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {($y - $track_origin) % $track_step != 0} {
+        fail "$name pin [[$iterm getMTerm] getName] is off the M4 tracks"
+        break
+      }
+    }
   }
   if {$index >= 4 && [$box yMin] != [$core yMin]} {
     fail "$name is not flush with the core's south edge"

@@ -55,11 +55,41 @@ foreach {row y left right} [list north $north_y MY R0 south $south_y R180 MX] {
   }
 }
 
+# Distance in database units of a macro's first signal pin above the M4
+# track below it
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
+proc pin_track_offset {inst origin step} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      return [expr {($y - $origin) % $step}]
+    }
+  }
+  return 0
+}
+
+# The router reaches the macro's M4 pins only on the M4 tracks, whose pitch
+# does not divide the row height. A row whose pins fall between tracks moves
+# down by whole placement rows until they lie on them, at most seven.
+set row_dbu [expr {round($row_height * $dbu)}]
 foreach bank $banks slot $slots {
   lassign $bank index inst
   lassign $slot x y orientation
   set x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  set offset [pin_track_offset $inst $track_origin $track_step]
+  set rows_down 0
+  while {($offset - $rows_down * $row_dbu) % $track_step != 0} {
+    incr rows_down
+    if {$rows_down > 7} {
+      utl::error FLW 913 "No row puts the pins of [$inst getName] on the M4 tracks."
+    }
+  }
+  set y [expr {$y - $rows_down * $row_height}]
+  lassign [$inst getLocation] x_dbu y_dbu
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x_dbu [expr {$y_dbu - $rows_down * $row_dbu}]
   $inst setPlacementStatus FIRM
-  utl::info FLW 912 "Bank $index [$inst getName] at ([format %.3f $x], [format %.3f $y]) [$inst getOrient]"
+  utl::info FLW 912 "Bank $index [$inst getName] at ([format %.3f $x], [format %.3f $y]) [$inst getOrient], $rows_down rows below its slot"
 }
