@@ -508,7 +508,7 @@ on the larger outline.
      - input skid buffers, input stage, updater; snapshot pins on the north
        half of the edge, Type II pins on the south half
    * - North SRAM row
-     - x 49 to 145 um, flush with the north edge
+     - x 49 to 145 um, four rows (1.08 um) below the north edge, which puts its M4 pins on the M4 tracks
      - banks 0 to 3, as two pairs whose pin edges face a 10 um channel
    * - South SRAM row
      - the same x, flush with the south edge
