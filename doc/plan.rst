@@ -474,7 +474,10 @@ clock buffer beside its clock pin, fed from the ungated net at the input of
 the nearest clock gate in its bank's pin channel. The SRAM is then clocked
 some 30 to 80 ps before the gated registers that write and read it, which
 adds to the hold margin at its inputs and to the setup margin of its read
-path. The measured insertion delays are in the run records.
+path. The insertion delay is counted from the block's ``clk`` pin to the
+clock pin of each sink, at SS with the late derate. The driving cell that the
+constraints put outside the pin adds about 36 ps ahead of it, which the
+chip's tree owns. The measured insertion delays are in the run records.
 
 Floorplan
 ---------

@@ -120,3 +120,29 @@ Read again on ``4_cts.odb`` with placement parasitics, the 12,238 ``clk``
 sinks lie between 232.7 and 336.7 ps (median 311.8), the SRAM clock pins
 between 232.7 and 284.1 ps, and 1,987 data pins break the Liberty slew limit
 of 320 ps, which the repair at global route takes up.
+
+Fourth run, after the SRAM row moved
+------------------------------------
+
+The flow was run again from the floorplan once the north SRAM row had moved
+onto the M4 tracks (see the first route). The third placement came out at
+-6.4 ps with 2 failing endpoints, 53.3% utilization and 34.2% SLVT, and the
+tree's repair met setup at +11.3 ps and hold at +12.0 ps with 9,625 hold
+buffers, at 32.52% SLVT.
+
+``make report-loops`` on ``4_cts.odb`` first read 351.3 ps at
+``rst_n_q$_DFF_P_/CLK``. That figure counted the delay of the driving cell
+that the constraints put outside the ``clk`` pin (35.7 ps) into the block's
+insertion delay. The report now counts from the pin and prints the outside
+delay beside it::
+
+    Insertion delay of clk from the clk pin, latest rising arrival at the sink
+      the outside driver adds 35.7 ps before the pin
+      sinks 12230
+      min 199.6 ps at u_arbiter/gen_bank[1].u_sram/u_macro/clk
+      max 315.7 ps at rst_n_q$_DFF_P_/CLK
+
+On a scratch copy with the 14 inner tree buffers swapped to BUFx2 it fails::
+
+    max 562.5 ps at u_updater/s0_b_im[14]$_DFF_P_/CLK
+    FAIL insertion delay 562.5 ps at u_updater/s0_b_im[14]$_DFF_P_/CLK is above 350 ps

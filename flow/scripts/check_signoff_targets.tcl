@@ -84,8 +84,8 @@ if {![llength $insertion]} {
 } else {
   lassign [lindex $insertion 0] earliest earliest_pin
   lassign [lindex $insertion end] latest latest_pin
-  set line [format "clk insertion delay %.1f to %.1f ps over %d sinks, limit 350 ps (min at %s, max at %s)" \
-    $earliest $latest [llength $insertion] $earliest_pin $latest_pin]
+  set line [format "clk insertion delay %.1f to %.1f ps from the clk pin over %d sinks, limit 350 ps (min at %s, max at %s; the outside driver adds %.1f ps)" \
+    $earliest $latest [llength $insertion] $earliest_pin $latest_pin $port_delay]
   if {$latest > 350.0} {
     fail $line
   } else {

@@ -69,7 +69,8 @@ foreach lane [lsort -integer [dict keys $accumulators]] {
 }
 say ""
 
-say "Insertion delay of clk, latest rising arrival at the sink"
+say "Insertion delay of clk from the clk pin, latest rising arrival at the sink"
+say [format "  the outside driver adds %.1f ps before the pin" $port_delay]
 say "  sinks [llength $insertion]"
 if {![llength $insertion]} {
   fail "no flop or SRAM clock pin on clk"

@@ -67,10 +67,24 @@ if {$tree_built} {
 set worst_setup [sta::worst_slack -max]
 
 # Insertion delay of clk at every flop and SRAM clock pin
-# Each sink takes the latest arrival of the rising edge, late derate included.
+# Each sink takes the latest arrival of the rising edge, late derate included,
+# counted from the block's clk pin. The SDC's driving cell outside the pin
+# delays the first loads of the port's net, and that delay is taken off and
+# reported on its own.
+set port_delay ""
+set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+foreach iterm [$port_net getITerms] {
+  set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+  if {$port_delay eq "" || $arrival < $port_delay} {
+    set port_delay $arrival
+  }
+}
+if {$port_delay eq ""} {
+  set port_delay 0.0
+}
 set insertion {}
 foreach pin [all_registers -clock clk -clock_pins] {
-  lappend insertion [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+  lappend insertion [list [expr {[get_property $pin arrival_max_rise] - $port_delay}] [get_full_name $pin]]
 }
 set insertion [lsort -real -index 0 $insertion]
 
