@@ -131,3 +131,33 @@ means the stage did not produce the figure.
      - -
      - 16,835
      - `First route <route_first.rst>`_
+   * - Third placement
+     - 894dc94
+     - detailed placement
+     - -6.4
+     - -0.008
+     - -
+     - -
+     - -
+     - 15,630
+     - `Clock tree trials <cts_first.rst>`_
+   * - Clock tree, fourth run
+     - 894dc94
+     - clock tree and repair
+     - +11.3
+     - 0
+     - +12.0
+     - -
+     - -
+     - -
+     - `Clock tree trials <cts_first.rst>`_
+   * - Second route
+     - 894dc94
+     - global route, detailed route running
+     - +10.03
+     - 0
+     - +12.0
+     - 0
+     - -
+     - 17,058
+     - `Second route <route_second.rst>`_
