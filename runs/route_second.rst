@@ -69,3 +69,26 @@ session. The flow now replaces inverters and buffers of constants by tie
 cells before global routing (19 of them on a copy of this database, which
 left 468 misses). The remaining ones sit behind other gates and need the
 constants propagated, which is open.
+
+Detailed route
+--------------
+
+The first iteration of detailed routing took 68 minutes at 8 threads and
+36.3 GB, and left 35,619 violations, most of them on M2::
+
+    [INFO DRT-0199]   Number of violations = 35619.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    281      0    200      0     15      0      6      0
+    EOL                  0   2216      0    302      0    164      0     14      0      3      0      1
+    Metal Spacing      232    890      0   1829      0    511      0    191      0     28      0      3
+    Recheck             22   5761      0   3540      0    723      0     92      0      7      0      0
+    Short                0   3037     91    680     28    317     33    100      5     23      0      0
+    eolKeepOut           0  12312      0   1115      0    772      0     57      0     15      0      3
+
+The second iteration ran at about 8 minutes for each tenth, so detailed
+routing needs several hours at this density. M2 carried 41% of its global
+routing capacity, and every standard cell reaches its pins there, so the
+next run should give M2 more room at global route (a larger M2 adjustment)
+and should not add a tie cell for every constant load, which put 10,417 tie
+cells into the rows. Whether the router converges at all was not known when
+this record was written.
