@@ -85,8 +85,10 @@ The first iteration of detailed routing took 68 minutes at 8 threads and
     Short                0   3037     91    680     28    317     33    100      5     23      0      0
     eolKeepOut           0  12312      0   1115      0    772      0     57      0     15      0      3
 
-The second iteration ran at about 8 minutes for each tenth, so detailed
-routing needs several hours at this density. M2 carried 41% of its global
+The second iteration ran at about 8 minutes for each tenth, and its running
+count fell from 35,619 to 12,053 by 80% of the way (after 71 minutes), so
+detailed routing needs several hours at this density. It was still running
+when the session ended, so no routed database came out of it. M2 carried 41% of its global
 routing capacity, and every standard cell reaches its pins there, so the
 next run should give M2 more room at global route (a larger M2 adjustment)
 and should not add a tie cell for every constant load, which put 10,417 tie
