@@ -55,8 +55,8 @@ tests by their file under ``tests/unit``, and model tests by
      - medium
      - The clear is an updater job of its own, and so is the compute command's
        copy.
-     - not covered yet: no bench run issues a clear while inputs of the same
-       context stream
+     - ``test=registers`` (a clear against one snapshot, and a clear against
+       a stream of ten inputs checked against every cut)
    * - 6
      - Commands for contexts 48 to 63 alias other contexts' words.
      - medium
@@ -112,7 +112,8 @@ tests by their file under ``tests/unit``, and model tests by
      - Inputs of one context are applied in acceptance order. While a head
        input waits for a slot, an input of the same context on the other port
        waits too.
-     - ``test=order``, ``tests/unit/pwg_input_tb.sv``
+     - ``test=order`` (the hold rule with zero data, then case ``hold`` with
+       data in every input), ``tests/unit/pwg_input_tb.sv``
    * - R3
      - A column that falls below the floor in pass 1 stays zero, so a strong
        user orthogonal to column 0 of V0 gets a zero layer.
@@ -146,5 +147,5 @@ tests by their file under ``tests/unit``, and model tests by
      - medium
      - k and m are captured when a job starts, and the rank is stored with the
        shadow slot. Register writes affect only later jobs and triggers.
-     - not covered yet: no bench run writes a rank, k or m during a job or a
-       computation
+     - ``test=type2`` (case ``captures``, bit-exact against the model, and a
+       ``RANK`` write met in every cycle by a triggering Type II vector)

@@ -13,6 +13,7 @@ KIND_TYPE2 = 0x02
 KIND_WRITE = 0x03
 KIND_READ = 0x04
 KIND_WAIT = 0x05
+KIND_WRITE_NOW = 0x06
 KIND_END = 0x0F
 
 # Long enough for every accepted input or command to finish its updater job.
@@ -45,6 +46,7 @@ class Case:
         self.unsettled = False
         self.command_pending = False
         self.beats_waited = 0
+        self.input_alone = False
 
     # Settling
 
@@ -53,9 +55,9 @@ class Case:
         self.stimulus.append(word)
         self.beats_waited = max(self.beats_waited, beats)
 
-    def settle(self, beats=0):
+    def settle(self, beats=0, cycles=SETTLE_CYCLES):
         if self.unsettled or self.command_pending or beats > self.beats_waited:
-            self.wait(SETTLE_CYCLES, beats)
+            self.wait(cycles, beats)
             self.unsettled = False
             self.command_pending = False
 
@@ -72,6 +74,7 @@ class Case:
     def snapshot(self, context, h):
         if self.command_pending:
             self.settle()
+        self.input_alone = not self.unsettled
         data = model.pack_vector(h)
         self.stimulus.append((KIND_SNAPSHOT << 280) | (context << 260) | data)
         self.block.snapshot(context, h)
@@ -80,6 +83,7 @@ class Case:
     def type2(self, context, layer, w):
         if self.command_pending:
             self.settle()
+        self.input_alone = not self.unsettled
         data = model.pack_vector(w)
         word = (KIND_TYPE2 << 280) | (context << 260) | (layer << 256) | data
         self.stimulus.append(word)
@@ -88,25 +92,37 @@ class Case:
 
     # Register port
 
-    def write(self, address, data):
+    def write(self, address, data, cycles=SETTLE_CYCLES):
         if address == model.FLAGS:
-            self.settle(self.all_beats())
+            self.settle(self.all_beats(), cycles)
         elif address == model.COMMAND:
-            self.settle(self.beats_leaving_a_free_slot())
+            self.settle(self.beats_leaving_a_free_slot(), cycles)
         else:
-            self.settle()
+            self.settle(0, cycles)
         self.stimulus.append((KIND_WRITE << 280) | (address << 268) | data)
         self.block.write(address, data)
         if address == model.COMMAND:
             self.command_pending = True
+
+    def write_during_job(self, address, data):
+        # The input just before found the updater idle, so its job starts
+        # within four cycles of acceptance, before this write can land, and
+        # runs for 36 cycles more. Only later jobs see the new value.
+        if not self.input_alone or self.stimulus[-1] >> 280 not in (KIND_SNAPSHOT, KIND_TYPE2):
+            raise ValueError("a write during a job must follow an input offered to an idle block")
+        if address in (model.COMMAND, model.FLAGS):
+            raise ValueError("only settings that a job captures may be written during it")
+        self.stimulus.append((KIND_WRITE_NOW << 280) | (address << 268) | data)
+        self.block.write(address, data)
+        self.input_alone = False
 
     def read(self, address):
         self.settle(self.all_beats())
         self.stimulus.append((KIND_READ << 280) | (address << 268))
         self.reads.append((address << 32) | self.block.read(address))
 
-    def compute(self, context):
-        self.write(model.COMMAND, command_word(context, model.OPERATION_COMPUTE))
+    def compute(self, context, cycles=SETTLE_CYCLES):
+        self.write(model.COMMAND, command_word(context, model.OPERATION_COMPUTE), cycles)
 
     def clear(self, context):
         self.write(model.COMMAND, command_word(context, model.OPERATION_CLEAR))
@@ -418,7 +434,113 @@ def order():
     return case
 
 
-CASES = (basic, extremes, type2, commands, workload, order)
+def captures():
+    case = Case("captures", 7)
+    contexts = (14, 15, 16)
+    channels = {context: case.channel(2, 900) for context in contexts}
+
+    def vector(context):
+        return case.channel_snapshot(channels[context], 14, 200)
+
+    case.write(model.CONTROL, control(k=3, m=2, trigger_count=6))
+    case.write(model.RANK_BASE + 15, 2)
+    for _ in range(3):
+        for context in contexts:
+            case.snapshot(context, vector(context))
+
+    # K and M written while the job before them runs
+    case.settle()
+    case.snapshot(14, vector(14))
+    case.write_during_job(model.CONTROL, control(k=7, m=2, trigger_count=6))
+    case.snapshot(16, vector(16))
+    case.settle()
+    case.type2(16, 0, vector(16))
+    case.write_during_job(model.CONTROL, control(k=7, m=5, trigger_count=6))
+    case.type2(14, 0, vector(14))
+    case.read_covariance(14, range(0, model.ENTRIES, 5))
+    case.read_covariance(16, range(1, model.ENTRIES, 5))
+
+    # TRIGGER_COUNT written during a job, so the next snapshot triggers
+    case.settle()
+    case.snapshot(16, vector(16))
+    case.write_during_job(model.CONTROL, control(k=7, m=5, trigger_count=5))
+    case.snapshot(16, vector(16))
+
+    # RANK written during the triggering job, then during the computation,
+    # together with K and M, none of which reach the running context
+    case.settle()
+    case.snapshot(14, vector(14))
+    case.write_during_job(model.RANK_BASE + 14, 1)
+    case.write(model.RANK_BASE + 14, 3)
+    case.write(model.CONTROL, control(k=2, m=1, trigger_count=5))
+
+    # A Type II trigger at rank 2, with RANK written to 4 during its job
+    case.settle(case.beats_leaving_a_free_slot())
+    case.type2(15, 1, vector(15))
+    case.write_during_job(model.RANK_BASE + 15, 4)
+    case.type2(15, 1, vector(15))
+    case.type2(15, 3, vector(15))
+
+    # later triggers take the new ranks
+    for _ in range(5):
+        case.snapshot(14, vector(14))
+    case.type2(15, 3, vector(15))
+
+    for context in contexts:
+        case.read(model.RANK_BASE + context)
+        case.read(model.COUNT_BASE + context)
+    case.read(model.CONTROL)
+    case.read_covariance(15, range(2, model.ENTRIES, 5))
+    case.read_counters()
+    return case
+
+
+def hold():
+    case = Case("hold", 8)
+    busy = (30, 31, 32)
+    held = 33
+    queued = 35
+    others = (34, 36, 37)
+    contexts = busy + (held, queued) + others
+    channels = {context: case.channel(2, 900) for context in contexts}
+
+    def vector(context):
+        return case.channel_snapshot(channels[context], 14, 200)
+
+    case.write(model.CONTROL, control(k=2, m=1))
+    case.write(model.RANK_BASE + held, 2)
+    for _ in range(2):
+        for context in contexts:
+            case.snapshot(context, vector(context))
+
+    # Three computes take every shadow slot. The queue keeps the commands in
+    # order, and 150 cycles see the last copy done before the next input.
+    case.compute(busy[0])
+    for context in busy[1:]:
+        case.compute(context, cycles=0)
+    case.settle(cycles=150)
+
+    # The triggering vector waits at the head of its port. Snapshots for other
+    # contexts pass it, while inputs of its context, and a snapshot of a context
+    # with an older vector queued behind it, wait in acceptance order.
+    case.type2(held, 1, vector(held))
+    for context in others:
+        case.snapshot(context, vector(context))
+    case.type2(queued, 0, vector(queued))
+    case.snapshot(queued, vector(queued))
+    case.snapshot(held, vector(held))
+    case.type2(held, 0, vector(held))
+
+    case.read_covariance(held)
+    case.read_covariance(queued)
+    for context in others:
+        case.read_covariance(context, range(0, model.ENTRIES, 7))
+    case.compute(held)
+    case.read_counters()
+    return case
+
+
+CASES = (basic, extremes, type2, commands, workload, order, captures, hold)
 
 
 def build_all():

@@ -294,26 +294,31 @@ module pwg_input (
     end
   end
 
+  // The rank is read in the choice cycle, where a Type II trigger compares
+  // against it. Read a cycle later, a RANK write in between let a vector
+  // trigger at the old rank and compute at the new one.
   always_ff @(posedge clk) begin
     if (decide_command) begin
       job_source  <= SOURCE_COMMAND;
       job_kind    <= (cmd_op == OP_CLEAR) ? KIND_CLEAR : KIND_COPY;
       job_context <= cmd_context;
       job_trigger <= cmd_op != OP_CLEAR;
+      job_rank    <= rank_table[3 * cmd_context +: 3];
     end else if (decide && input_port == 1'(TYPE2)) begin
       job_source  <= SOURCE_TYPE2;
       job_kind    <= KIND_TYPE2;
       job_context <= head_context[TYPE2];
       job_trigger <= type2_trigger;
+      job_rank    <= rank_table[3 * head_context[TYPE2] +: 3];
     end else if (decide) begin
       job_source  <= SOURCE_SNAPSHOT;
       job_kind    <= KIND_SNAPSHOT;
       job_context <= head_context[SNAPSHOT];
       job_trigger <= snapshot_trigger;
+      job_rank    <= rank_table[3 * head_context[SNAPSHOT] +: 3];
     end
     if (pending) begin
       job_slot <= slot_free_id;
-      job_rank <= rank_table[3 * job_context +: 3];
     end
   end
 

@@ -22,3 +22,19 @@ makes the target check hold the placed utilization to 54% +- 1.
 The placement slack of -12.0 ps (15 endpoints, all in the QR normalizer) did
 not call for an RTL change: repair after the clock tree closed it (see the
 clock tree records).
+
+Changes after freeze
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The input stage copies a job's rank in the cycle that it chooses the
+       job, not one cycle later (``rtl/pwg_input.sv``)
+     - Failing test: the rank race in ``test=type2`` showed a Type II vector
+       that triggered at the old rank and computed four layers at the new
+       one (``runs/mutants_second.rst``)
+
+The outline stays at 4,530 sites by 604 rows.

@@ -48,3 +48,24 @@ reason = "held while the request level is high; the core loads them only after t
 scheme = "qualified"
 from = ["u_registers.resp_data"]
 reason = "held while the acknowledge level is high; the port loads it only after the synchronized acknowledge rises"
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "pwg_cfg_port"
+text = ["default: begin"]
+reason = "the state register holds only the three named codes, so the default arm is never taken"
+
+[[coverage.exclude]]
+module = "pwg_updater"
+text = ["default: entry_at"]
+reason = "the job position runs from 0 to 35 and returns to 0, so the default arm of the entry order is never taken"
+
+[[coverage.exclude]]
+module = "pwg_iterate_rf"
+text = ["if (column < 4'd4) begin"]
+reason = "with LANES = 2 a lane reads column sweep * 2 + lane, at most 3, so the arm for a column beyond V is never taken"
+
+[[coverage.exclude]]
+module = "pwg_mac_lane"
+text = ["if (value[ACC_WIDTH-1:35] == {(ACC_WIDTH - 35){value[ACC_WIDTH-1]}}) begin", "if (value[ACC_WIDTH-1]) begin"]
+reason = "the specification shows under QR normalizer that every W component of a legal input fits s36, so the saturating arms of the write-back never act"

@@ -215,6 +215,11 @@ module pwg_tb;
 
   accepted_t accepted_log [$];
   longint    snapshot_times [$];
+
+  // Where the specification allows more than one outcome, a run collects the
+  // beats itself and judges them afterwards.
+  bit        free_order = 1'b0;
+  beat_t     collected [$];
   bit        inputs_applied = 1'b1;
   int        accepted_at_check = 0;
 
@@ -312,7 +317,7 @@ module pwg_tb;
       end
     end else begin
       tracked_type2s++;
-      if (int'(layer) == tracked_rank[context_id] - 1) begin
+      if (int'(layer) == tracked_rank[context_id] - 1 && !free_order) begin
         trigger(context_id);
       end
     end
@@ -389,12 +394,15 @@ module pwg_tb;
     if (type2_taken) begin
       take_input(PORT_TYPE2, type2_context, type2_layer, type2_data);
     end
-    if (weight_valid && !core_quiet && results_pending.size() == 0 && !weight_unexpected_reported) begin
+    if (weight_valid && !core_quiet && results_pending.size() == 0 && !weight_unexpected_reported && !free_order) begin
       error($sformatf("weight_valid high for context %0d layer %0d with no result pending", weight_context, weight_layer));
       weight_unexpected_reported = 1'b1;
     end
     // the protocol checks judge the port in reset and clear
-    if (weight_valid && weight_ready && !core_quiet) begin
+    if (weight_valid && weight_ready && !core_quiet && free_order) begin
+      collected.push_back('{weight_context, weight_layer, weight_data});
+      beats_taken++;
+    end else if (weight_valid && weight_ready && !core_quiet) begin
       take_beat(weight_context, weight_layer, weight_data);
     end
     if (weight_valid && !weight_ready) begin
@@ -799,6 +807,7 @@ module pwg_tb;
   localparam logic [7:0] KIND_WRITE    = 8'h03;
   localparam logic [7:0] KIND_READ     = 8'h04;
   localparam logic [7:0] KIND_WAIT     = 8'h05;
+  localparam logic [7:0] KIND_WRITE_NOW = 8'h06;
   localparam logic [7:0] KIND_END      = 8'h0F;
 
   logic [287:0] case_stimulus [CASE_WORDS];
@@ -918,6 +927,11 @@ module pwg_tb;
         end
         KIND_WRITE: begin
           wait_applied();
+          config_write(word[279:268], word[31:0]);
+        end
+        // lands while the job of the input before it runs
+        KIND_WRITE_NOW: begin
+          wait_offers_taken();
           config_write(word[279:268], word[31:0]);
         end
         KIND_READ: begin
@@ -1123,16 +1137,35 @@ module pwg_tb;
     endcase
   endtask
 
+  // clk falling edges from a raised request to cfg_ack, for an undisturbed read
+  task automatic measure_read_cycles(logic [11:0] address, output int cycles);
+    logic [31:0] data;
+    bit completed;
+    cycles = 0;
+    fork
+      config_access(1'b0, address, '0, data, completed);
+      begin
+        wait_request_raised();
+        while (!cfg_ack) begin
+          @(negedge clk);
+          cycles++;
+        end
+      end
+    join
+  endtask
+
   // Core reset, or both resets, in each core cycle of a register transfer
   task automatic sweep_core_reset(bit both, int cycles);
     logic [31:0] data;
     logic [255:0] h;
     bit completed;
     int kind;
+    int answer_cycles;
     for (int offset = 0; offset < cycles; offset++) begin
       kind = offset % 3;
       config_write(ADDRESS_CONTROL, control_word(1'b1, 0, 0, 0));
       config_write(ADDRESS_COUNT + 7, 32'h5A);
+      measure_read_cycles(ADDRESS_COUNT + 7, answer_cycles);
       fork
         begin
           case (kind)
@@ -1145,6 +1178,14 @@ module pwg_tb;
           end
           if (kind == 0 && completed && data !== 32'h5A && data !== '0) begin
             error($sformatf("read of COUNT[7] with a core reset %0d cycles in returned 0x%08h", offset, data));
+          end
+
+          // The core answers at least two cfg_clk cycles before cfg_ack rises,
+          // so a reset that acts from 8 to 3 cycles before cfg_ack would have
+          // risen meets a read that the core has answered, and its data must come back.
+          if (!both && kind == 0 && offset >= answer_cycles - 8 && offset <= answer_cycles - 3 && data !== 32'h5A) begin
+            error($sformatf("read of COUNT[7] answered before a core reset %0d cycles in (cfg_ack after %0d) returned 0x%08h",
+                            offset, answer_cycles, data));
           end
         end
         begin
@@ -1312,10 +1353,72 @@ module pwg_tb;
     compute_after_clear(8, 1);
   endtask
 
+  // A RANK write meets a triggering Type II vector, which is offered in each
+  // cycle around the write. The vector triggers at the old rank of 2, or not
+  // at all once the new rank of 4 has taken effect. Its data are zero, so the
+  // covariance stays zero and a trigger leaves zero layers.
+  // The two clocks drift by about one clk cycle in 20,000, which can move the
+  // write by a cycle against the offers within one sweep, so the sweep runs
+  // twice. A single step of the drift then leaves one sweep whole.
+  localparam int RACE_OFFSETS = 16;
+
+  task automatic rank_race();
+    logic [31:0] status;
+    int triggered;
+    int offset;
+    config_write(ADDRESS_CONTROL, control_word(1'b1, 0, 0, 0));
+    triggered = 0;
+    for (int trial = 0; trial < 2 * RACE_OFFSETS; trial++) begin
+      offset = trial % RACE_OFFSETS;
+      config_write(ADDRESS_RANK + 20, 32'd2);
+      free_order = 1'b1;
+      collected.delete();
+      fork
+        config_write(ADDRESS_RANK + 20, 32'd4);
+        begin
+          wait_request_raised();
+          wait_cycles(offset);
+          offer(PORT_TYPE2, 20, 1, '0);
+        end
+      join
+      wait_offers_taken();
+      do begin
+        config_read(ADDRESS_STATUS, status);
+      end while (status[1]);
+      wait_cycles(20);
+      free_order = 1'b0;
+
+      if (collected.size() != 0) begin
+        tracked_results++;
+      end
+      if (collected.size() == 2) begin
+        triggered++;
+      end else if (collected.size() != 0) begin
+        error($sformatf("Type II vector offered %0d cycles into a RANK write left %0d layers, neither 0 nor 2",
+                        offset, collected.size()));
+      end
+      foreach (collected[n]) begin
+        if (collected[n].context_id != 20 || int'(collected[n].layer) != n || collected[n].data !== '0) begin
+          error($sformatf("Type II vector offered %0d cycles into a RANK write left layer %0d of context %0d, expected a zero layer %0d of context 20",
+                          offset, collected[n].layer, collected[n].context_id, n));
+        end
+      end
+    end
+    config_write(ADDRESS_FLAGS, 32'h0000_0F07);
+    check_counters("after the RANK writes against triggers");
+    $display("RANK write against a triggering vector: the old rank applied in %0d of %0d trials", triggered, 2 * RACE_OFFSETS);
+  endtask
+
   task automatic test_type2();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 160000;
     start_block();
     play_case("type2");
+    core_reset(CORE_RESET_CYCLES);
+    wait_clear();
+    play_case("captures");
+    core_reset(CORE_RESET_CYCLES);
+    wait_clear();
+    rank_race();
   endtask
 
   // Three computes fill the shadow slots, so a triggering Type II vector
@@ -1378,6 +1481,9 @@ module pwg_tb;
     start_block();
     play_case("order");
     hold_rule();
+    core_reset(CORE_RESET_CYCLES);
+    wait_clear();
+    play_case("hold");
   endtask
 
   // bad commands and rank writes for every context from 48 to 63
@@ -1485,6 +1591,84 @@ module pwg_tb;
     $display("clear against a snapshot: the clear was applied last in %0d of 12 trials", cleared_last);
   endtask
 
+  // A clear meets a stream of inputs to its own context. It is applied
+  // between two inputs, so the context ends as the inputs after that point
+  // applied to zero. Every entry is compared with each possible cut.
+  localparam int STREAM_INPUTS = 10;
+
+  task automatic clear_against_stream();
+    logic [63:0] actual [ENTRIES];
+    logic [63:0] candidate [ENTRIES];
+    logic [31:0] data;
+    input_t      stream [STREAM_INPUTS];
+    int          start;
+    int          cut;
+    int          match_count;
+    bit          equal;
+    int          shift;
+    int          cuts [$];
+
+    config_write(ADDRESS_CONTROL, control_word(1'b1, 2, 1, 0));
+    for (int trial = 0; trial < 6; trial++) begin
+      start = accepted_log.size();
+      for (int n = 0; n < STREAM_INPUTS; n++) begin
+        if (n % 3 == 2) begin
+          offer(PORT_TYPE2, 6, tracked_rank[6] % 4, random_vector(20000), 1'b1);
+        end else begin
+          offer(PORT_SNAPSHOT, 6, 0, random_vector(20000), 1'b1);
+        end
+      end
+
+      // the clear is written after 2 to 7 inputs have been accepted
+      while (accepted_log.size() - start < 2 + trial) begin
+        @(negedge clk);
+      end
+      config_write(ADDRESS_COMMAND, command_word(OPERATION_CLEAR, 6));
+      wait_applied();
+
+      for (int e = 0; e < ENTRIES; e++) begin
+        config_read(covariance_address(6, e, 0), data);
+        actual[e][31:0] = data;
+        config_read(covariance_address(6, e, 1), data);
+        actual[e][63:32] = data;
+      end
+      for (int n = 0; n < STREAM_INPUTS; n++) begin
+        stream[n] = accepted_log[start + n].item;
+      end
+
+      match_count = 0;
+      cut = -1;
+      for (int first = 0; first <= STREAM_INPUTS; first++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          candidate[e] = '0;
+        end
+        for (int n = first; n < STREAM_INPUTS; n++) begin
+          shift = stream[n].port == PORT_TYPE2 ? 1 : 2;
+          for (int e = 0; e < ENTRIES; e++) begin
+            candidate[e] = updated_entry(candidate[e], stream[n].data, e, stream[n].port == PORT_TYPE2, shift);
+          end
+        end
+        equal = 1'b1;
+        for (int e = 0; e < ENTRIES; e++) begin
+          equal &= candidate[e] == actual[e];
+        end
+        if (equal) begin
+          match_count++;
+          cut = first;
+        end
+      end
+      if (match_count == 0) begin
+        error($sformatf("a clear written after %0d of %0d streamed inputs left a covariance that no cut of the stream gives",
+                        2 + trial, STREAM_INPUTS));
+      end
+      cuts.push_back(cut);
+
+      config_write(ADDRESS_COMMAND, command_word(OPERATION_CLEAR, 6));
+      wait_cycles(60);
+    end
+    $display("clear against a stream of %0d inputs: cut after inputs %p", STREAM_INPUTS, cuts);
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     int log_start;
@@ -1531,6 +1715,15 @@ module pwg_tb;
     for (int c = 0; c < CONTEXTS; c++) begin
       config_check(ADDRESS_RANK + c, 32'(1 + (c * 7) % 4), $sformatf("RANK[%0d]", c));
       config_check(ADDRESS_COUNT + c, 32'((c * 37 + 11) & 8'hFF), $sformatf("COUNT[%0d]", c));
+    end
+
+    // Descending, and with neighbours always different, so a write that also
+    // lands on the next context up is caught.
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      config_write(ADDRESS_RANK + c, 32'(1 + (c + 2) % 4));
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      config_check(ADDRESS_RANK + c, 32'(1 + (c + 2) % 4), $sformatf("RANK[%0d] after descending writes", c));
     end
     config_write(ADDRESS_CONTROL, 32'hFFFF_FFFE);
     config_check(ADDRESS_CONTROL, 32'h00FF_0FF0, "CONTROL written with ones");
@@ -1583,6 +1776,7 @@ module pwg_tb;
 
     covariance_during_updates();
     clear_against_update();
+    clear_against_stream();
 
     // write 1 to clear
     offer(PORT_SNAPSHOT, 60, 0, random_vector(1000));
@@ -1599,7 +1793,7 @@ module pwg_tb;
     config_check(ADDRESS_FLAGS, 32'h5, "FLAGS after clearing FLOOR flags that were not set");
     config_write(ADDRESS_FLAGS, 32'hFFFF_FFFF);
     config_check(ADDRESS_FLAGS, 32'h0, "FLAGS after clearing all");
-    config_check(ADDRESS_RANK + 2, 32'(1 + (2 * 7) % 4), "RANK[2] after a write of zero");
+    config_check(ADDRESS_RANK + 2, 32'(tracked_rank[2]), "RANK[2] after a write of zero");
     check_counters("after traffic");
 
     // STATUS while a context computes, then its zero layers
@@ -1649,8 +1843,72 @@ module pwg_tb;
     play_case("basic");
   endtask
 
+  // Register port reset while a covariance read waits for its bank, which
+  // the updater holds for a stream of snapshots, 0 to 2 cycles into the read
+  task automatic config_reset_window_reads();
+    logic [31:0] data;
+    bit completed;
+    config_write(ADDRESS_CONTROL, control_word(1'b1, 3, 0, 0));
+    for (int trial = 0; trial < 18; trial++) begin
+      for (int n = 0; n < 3; n++) begin
+        offer(PORT_SNAPSHOT, 11, 0, random_vector(20000), 1'b1);
+      end
+      wait_cycles($urandom_range(40));
+      // With no extra cycles the reset starts on the edge that raises the
+      // request and leaves the request to fall on the next one, so the port
+      // takes it and the core sees a request level four clk cycles long.
+      fork
+        config_access(1'b0, covariance_address(11, (trial * 5) % ENTRIES, trial % 2), '0, data, completed);
+        begin
+          wait (cfg_req);
+          if (trial % 3 == 0) begin
+            cfg_rst_n = 1'b0;
+            repeat (CONFIG_RESET_CYCLES) @(negedge cfg_clk);
+            cfg_rst_n = 1'b1;
+          end else begin
+            repeat (trial % 3) @(negedge cfg_clk);
+            config_reset(CONFIG_RESET_CYCLES);
+          end
+        end
+      join
+      config_check(ADDRESS_COUNT + 45, 32'h5A, $sformatf("COUNT[45] after a register port reset %0d cycles into a covariance read", trial % 3));
+      wait_applied();
+    end
+  endtask
+
+  // Three computes take the shadow slots and a fourth waits in the command
+  // queue, so a fifth command waits at the register port until a register
+  // port reset abandons it. It is a clear of a zero context, which leaves
+  // nothing to see whether or not it ran.
+  task automatic config_reset_waiting_command();
+    logic [31:0] data;
+    bit completed;
+    for (int c = 40; c < 44; c++) begin
+      expect_zero_result(6'(c), tracked_rank[c]);
+      config_write(ADDRESS_COMMAND, command_word(OPERATION_COMPUTE, c));
+    end
+    fork
+      config_access(1'b1, ADDRESS_COMMAND, command_word(OPERATION_CLEAR, 46), data, completed);
+      begin
+        if ($realtime != config_fall_time) @(negedge cfg_clk);
+        while (!cfg_req) begin
+          @(negedge cfg_clk);
+        end
+        repeat (12) @(negedge cfg_clk);
+        config_reset(CONFIG_RESET_CYCLES);
+      end
+    join
+    if (completed) begin
+      error("a command behind a full command queue was acknowledged before a slot was free");
+    end
+    config_check(ADDRESS_COUNT + 45, 32'h5A, "COUNT[45] after a register port reset of a waiting command");
+    wait_results();
+    check_flags("after the computes of zero covariances");
+    check_counters("after a register port reset of a waiting command");
+  endtask
+
   task automatic test_resets_config();
-    watchdog_cycles = 80000;
+    watchdog_cycles = 100000;
     start_block();
     config_write(ADDRESS_COUNT + 45, 32'h5A);
     for (int offset = 0; offset < 10; offset++) begin
@@ -1658,6 +1916,8 @@ module pwg_tb;
     end
     play_case("basic");
     sweep_config_reset_command(10);
+    config_reset_window_reads();
+    config_reset_waiting_command();
   endtask
 
   initial begin : main

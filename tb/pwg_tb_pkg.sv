@@ -136,6 +136,46 @@ package pwg_tb_pkg;
     return 32'(x);
   endfunction
 
+  // rshift of the specification, rounding half up
+  function automatic longint round_shift(longint x, int n);
+    if (n == 0) begin
+      return x;
+    end
+    return (x + (64'sd1 <<< (n - 1))) >>> n;
+  endfunction
+
+  // Entry e after one snapshot (k) or Type II (m) update, both components
+  function automatic logic [63:0] updated_entry(logic [63:0] entry_value, logic [255:0] x, int entry,
+                                                bit type2, int shift);
+    longint      exact [2];
+    longint      old;
+    logic [63:0] result;
+    int          i;
+    int          j;
+    int          e;
+    e = 0;
+    for (int row = 0; row < 8; row++) begin
+      for (int column = row; column < 8; column++) begin
+        if (e == entry) begin
+          i = row;
+          j = column;
+        end
+        e++;
+      end
+    end
+    exact[0] = longint'(component_real(x, i)) * component_real(x, j) + longint'(component_imag(x, i)) * component_imag(x, j);
+    exact[1] = longint'(component_imag(x, i)) * component_real(x, j) - longint'(component_real(x, i)) * component_imag(x, j);
+    for (int part = 0; part < 2; part++) begin
+      old = longint'($signed(entry_value[32*part +: 32]));
+      if (type2) begin
+        result[32*part +: 32] = saturate32(old + round_shift(exact[part], shift));
+      end else begin
+        result[32*part +: 32] = saturate32(old + round_shift(exact[part] - old, shift));
+      end
+    end
+    return result;
+  endfunction
+
   // covariance window word of entry e of context c
   function automatic logic [11:0] covariance_address(int context_id, int entry, int part);
     return 12'(72 * context_id + 2 * entry + part);
