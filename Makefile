@@ -23,7 +23,7 @@ bench:
 	$(SIGNOFF) run signoff/pwg.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench
 
 function:
-	$(SIGNOFF) run signoff/pwg.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+	$(SIGNOFF) run signoff/pwg.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
 include flow/Makefile.flow
 -include flow/Makefile.sims
