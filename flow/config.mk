@@ -10,7 +10,7 @@ PWG_SCRIPTS := $(PWG_FLOW)/scripts
 export PWG_CONSTRAINTS = $(PWG_FLOW)/constraints
 
 # Target check
-# PWG_RTL_FROZEN turns the utilization report of the target check into a bar.
+# PWG_RTL_FROZEN holds the core to the outline below in the target check.
 export PWG_RTL_FROZEN = 1
 
 # Outline
@@ -60,6 +60,10 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1017.2
 
 # Floorplan
+# Constants are carried through the gates that hierarchical synthesis left
+# inside module boundaries, before the tie cells are split and the netlist is
+# placed. Global routing repeats it for tie cells added later.
+export PRE_FLOORPLAN_TCL = $(PWG_SCRIPTS)/constants.tcl
 export FOOTPRINT_TCL = $(PWG_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PWG_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PWG_SCRIPTS)/macro_place.tcl
@@ -95,6 +99,10 @@ export HOLD_SLACK_MARGIN = 12
 export PRE_GLOBAL_ROUTE_TCL = $(PWG_SCRIPTS)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PWG_SCRIPTS)/grt_finish.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
+# The router's iteration limit: the first full pass must end with a database
+# in one session. Violations left after it stand in the route's report and in
+# the sign-off's drc check.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # Finish
 # Signoff reads M8 and M9 with resistance, the platform without

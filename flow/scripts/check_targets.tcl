@@ -49,12 +49,21 @@ foreach inst [$block getInsts] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / [$core area]}]
+note "utilization [format %.1f $utilization]%"
+
+# Outline at RTL freeze
+# The 54% start is measured on the synthesized netlist when the RTL freezes,
+# and the core stays at that outline. Placement then differs from 54% by the
+# constant logic taken out at floorplan and by what repair adds.
+set site [[lindex [$block getRows] 0] getSite]
+set core_sites [expr {[$core dx] / [$site getWidth]}]
+set core_rows [expr {[$core dy] / [$site getHeight]}]
 if {[dict get $settings PWG_RTL_FROZEN] == 1} {
-  if {abs($utilization - 54.0) > 1.0} {
-    fail "utilization [format %.1f $utilization]% is outside 54% +- 1"
+  set frozen_sites [dict get $settings PWG_CORE_SITES]
+  set frozen_rows [dict get $settings PWG_CORE_ROWS]
+  if {$core_sites != $frozen_sites || $core_rows != $frozen_rows} {
+    fail "core is $core_sites sites by $core_rows rows, not the frozen outline of $frozen_sites by $frozen_rows"
   }
-} else {
-  note "utilization [format %.1f $utilization]%, held to 54% +- 1 from RTL freeze"
 }
 
 # Banks: position and orientation

@@ -1,81 +1,6 @@
 # Constants before routing
 
-set block [ord::get_db_block]
-set db [ord::get_db]
-
-# Inverters and buffers of constants
-# Hierarchical synthesis keeps module boundaries, so a constant can reach an
-# inverter or buffer inside a module. Such a cell then drives its loads with
-# no timing path through it, and repair never sizes it: one inverter in the
-# iterate file drove 148 loads at 690 ps of slew. Each one is replaced by a
-# tie cell of the value it drives, until none is left.
-set tie_masters [dict create 0 [$db findMaster TIELOx1_ASAP7_75t_L] 1 [$db findMaster TIEHIx1_ASAP7_75t_L]]
-set tie_pins {0 L 1 H}
-
-proc constant_level {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set name [[[$iterm getInst] getMaster] getName]
-      if {[string match TIELO* $name]} {
-        return 0
-      }
-      if {[string match TIEHI* $name]} {
-        return 1
-      }
-    }
-  }
-  return ""
-}
-
-set replaced 0
-set changed 1
-while {$changed} {
-  set changed 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(INV|BUF|HB)} $master]} {
-      continue
-    }
-    set input [$inst findITerm A]
-    set output [$inst findITerm Y]
-    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    set input_net [$input getNet]
-    set level [constant_level $input_net]
-    if {$level eq ""} {
-      continue
-    }
-    if {[string match INV* $master]} {
-      set level [expr {1 - $level}]
-    }
-    set output_net [$output getNet]
-    set name [$inst getName]
-    lassign [$inst getLocation] x y
-    odb::dbInst_destroy $inst
-    set tie [odb::dbInst_create $block [dict get $tie_masters $level] "${name}_tie"]
-    [$tie findITerm [dict get $tie_pins $level]] connect $output_net
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-
-    # The tie that fed the removed cell goes too, once nothing else reads it
-    set readers 0
-    foreach iterm [$input_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr readers
-      }
-    }
-    if {$readers == 0 && [llength [$input_net getBTerms]] == 0} {
-      foreach iterm [$input_net getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-      odb::dbNet_destroy $input_net
-    }
-    incr replaced
-    set changed 1
-  }
-}
-puts "Constant inverters and buffers replaced by tie cells: $replaced"
+source [file join [file dirname [info script]] constants.tcl]
 
 # Tie cells
 # Timing-driven global placement leaves some tie cells shared, up to 261 loads
@@ -88,3 +13,15 @@ foreach {cell_name port_name} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 }
 detailed_placement
 check_placement
+
+# Routing room on the lower layers
+# The second route's global route used M2 to 40.8% and M3 to 34.3% but M5 to
+# M7 under 9%, and its first detailed-routing iteration left 35,619
+# violations, 12,312 of them M2 end-of-line keep-out. The platform takes a
+# quarter of every layer; taking more of M2 and M3 moves wires up to the
+# layers that are nearly empty, and leaves M2 to the pin access. Set here, so
+# that the placer's routability model keeps the platform's figure.
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
