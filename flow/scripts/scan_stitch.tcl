@@ -89,6 +89,19 @@ proc dotted_parent {name} {
   return [string map {/ . \\ {}} $parent]
 }
 
+# Clock gate that drives a flop's clock pin, empty for an ungated flop
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        return [[$iterm getInst] getName]
+      }
+    }
+  }
+  return ""
+}
+
 # Scan flops by clock
 set flops [dict create clk {} cfg_clk {}]
 set first_stages {}
@@ -101,7 +114,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 940 "Scan flop [$inst getName] is clocked from $clock."
   }
   lassign [$inst getLocation] x y
-  dict lappend flops $clock [list [$inst getName] $x $y]
+  dict lappend flops $clock [list [$inst getName] $x $y [clock_gate $inst]]
 
   set parent [dotted_parent [$inst getName]]
   if {$parent in $synchronizers && ![fed_by_stage $inst $parent]} {
@@ -148,18 +161,43 @@ proc move_first_stage_off_end {chain first_stages} {
   return $chain
 }
 
+# Snake order through each clock gate's flops in turn, gates from west to east
+proc snake_by_gate {flops width} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set starts {}
+  dict for {gate members} $groups {
+    set sum 0
+    foreach flop $members {
+      incr sum [lindex $flop 1]
+    }
+    lappend starts [list $gate [expr {$sum / [llength $members]}]]
+  }
+  set ordered {}
+  foreach start [lsort -integer -index 1 $starts] {
+    lappend ordered {*}[snake [dict get $groups [lindex $start 0]] $width]
+  }
+  return $ordered
+}
+
 # Chain order
 # Chains 0 to 6 share the clk flops in equal lengths and chain 7 takes the
 # cfg_clk flops. Each clk chain covers one vertical stripe of the core and
-# snakes through it in columns 3 um wide, so that each hop is short.
+# snakes through it in columns 3 um wide, so that each hop is short. Within a
+# stripe the flops of one clock gate follow each other. The second route's
+# chains, ordered by place alone, crossed between gated and ungated branches
+# that the tree leaves up to 183 ps apart, and 5,372 of its 9,625 hold
+# buffers sat on scan inputs.
 set chains {}
 set core_flops [lsort -integer -index 1 [dict get $flops clk]]
 set count [llength $core_flops]
 for {set k 0} {$k < $core_chains} {incr k} {
   set stripe [lrange $core_flops [expr {$k * $count / $core_chains}] [expr {($k + 1) * $count / $core_chains - 1}]]
-  lappend chains [move_first_stage_off_end [snake $stripe [expr {$column_width * $dbu}]] $first_stages]
+  lappend chains [move_first_stage_off_end [snake_by_gate $stripe [expr {$column_width * $dbu}]] $first_stages]
 }
-lappend chains [move_first_stage_off_end [snake [dict get $flops cfg_clk] [expr {$column_width * $dbu}]] $first_stages]
+lappend chains [move_first_stage_off_end [snake_by_gate [dict get $flops cfg_clk] [expr {$column_width * $dbu}]] $first_stages]
 
 # Port pin or port buffer input that carries an output port's value
 proc output_load {bterm} {
