@@ -554,7 +554,10 @@ Scan
 Every flop is a scan flop. The flow swaps each flop for its scan twin after
 the floorplan and stitches eight chains by placement after global placement.
 Chains 0 to 6 run on ``clk`` and chain 7 on ``cfg_clk``, so no chain mixes
-clocks and no lockup latch is needed. No chain ends on a synchronizer's first
+clocks and no lockup latch is needed. Each ``clk`` chain covers a vertical
+stripe of the core, and within it the flops of one clock gate follow each
+other, because the tree leaves gated and ungated branches further apart than
+a flop's clock-to-output and every hop between them needs hold buffers. No chain ends on a synchronizer's first
 stage. The clock gates take ``scan_en`` on their test enable, so every gated
 register shifts. The scan ports are declared in the RTL, with ``scan_out``
 tied low there, so that the RTL and the block's views have the same ports.

@@ -153,7 +153,7 @@ means the stage did not produce the figure.
      - `Clock tree trials <cts_first.rst>`_
    * - Second route
      - 894dc94
-     - global route, detailed route running
+     - global route, detailed route stopped at the session's end
      - +10.03
      - 0
      - +12.0
@@ -161,3 +161,23 @@ means the stage did not produce the figure.
      - -
      - 17,058
      - `Second route <route_second.rst>`_
+   * - Second mutants
+     - 0fcd480
+     - bench, coverage and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Second mutant run <mutants_second.rst>`_
+   * - Third route
+     - 15df429
+     - detailed route, iteration 4 running
+     - +10.46
+     - 0
+     - +11.2
+     - 0
+     - 85 after iteration 3
+     - 15,504
+     - `Third route <route_third.rst>`_
