@@ -99,10 +99,11 @@ export HOLD_SLACK_MARGIN = 12
 export PRE_GLOBAL_ROUTE_TCL = $(PWG_SCRIPTS)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PWG_SCRIPTS)/grt_finish.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
-# The router's iteration limit: the first full pass must end with a database
-# in one session. Violations left after it stand in the route's report and in
-# the sign-off's drc check.
-export DETAILED_ROUTE_END_ITERATION = 20
+# The router's iteration limit. In the third route, iterations 4 and 5 left
+# 15 violations in 8 minutes each, and iteration 6, the first on stubborn
+# tiles, had not changed them after 16 minutes at 40%. Violations left after
+# the limit stand in the route's report and go to the ECO stage.
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # Finish
 # Signoff reads M8 and M9 with resistance, the platform without

@@ -173,11 +173,11 @@ means the stage did not produce the figure.
      - `Second mutant run <mutants_second.rst>`_
    * - Third route
      - 15df429
-     - detailed route, iteration 4 running
+     - detailed route, iteration 6 when recorded
      - +10.46
      - 0
      - +11.2
      - 0
-     - 85 after iteration 3
+     - 15 after iteration 5
      - 15,504
      - `Third route <route_third.rst>`_

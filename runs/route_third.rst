@@ -85,18 +85,40 @@ Figures
      - 49.3% of a smaller resource (216,612 demand)
    * - Detailed-route violations after iterations 0, 1, 2 and 3
      - 35,619, then 12,053 at 80% of iteration 1
-     - 28,034, 3,957, 2,759, 85
+     - 28,034, 3,957, 2,759, 85, then 15 after iterations 4 and 5
    * - Time of iterations 0 to 3
      - 68 min, over 71 min
      - 57, 67, 41 and 32 min
 
 Iteration 0 still left 8,838 M2 end-of-line keep-out markers and 5,234 M2
-rechecks, but the router cleared them in three iterations. The iteration
-limit is 20.
+rechecks, but the router cleared nearly all of them in three iterations.
+
+The last violations
+-------------------
+
+Iterations 4 and 5 took 8 minutes each and left 15 violations. Iteration 6,
+the first on stubborn tiles, ran at about 40 minutes an iteration and had not
+moved them at 40%. The report written after iteration 5
+(``5_route_drc.rpt-5.rpt``) puts 11 of the 15 on clock nets, most of them
+around (147.6, 105.0) um, where the root nets of copies of the W-column clock
+gates of iterate rows 4 and 5 cross on M3 and M4::
+
+    violation type: Short
+    	srcs: net:clknet_0_u_iterate\/gen_row\[5\].gen_column\[1\].w_clk_copy1 net:VDD
+    	bbox = (147.8600, 105.0240) - (147.9640, 105.0420) on Layer M4
+    violation type: Lef58CutSpacingTable
+    	srcs: net:clknet_0_u_iterate\/gen_row\[5\].gen_column\[1\].w_clk_copy1 net:clknet_0_u_iterate\/gen_row\[5\].gen_column\[3\].w_clk_copy1
+    	bbox = (147.6360, 105.0480) - (147.6540, 105.0720) on Layer V3
+
+Those root nets carry the tree's double-spacing rule, and the clock-gate
+copies that ``cts_prepare.tcl`` makes by place sit close together there. The
+iteration limit is now 6, so that the route ends with a database after about
+three and a half hours, and the few violations left go to an ECO on the
+routed database.
 
 Not done
 --------
 
-This record was written while iteration 4 ran, so there is no routed
-database, GDS, final netlist or SPEF from this run yet, and no sign-off run
-on it. The figures above are the flow's own, with global-route parasitics.
+The run was still in iteration 6 when this record was written, with a
+limit of 20 and little of the session left, so there is no routed database,
+GDS, final netlist or SPEF from it, and no sign-off run on it. The figures above are the flow's own, with global-route parasitics.
