@@ -1019,6 +1019,16 @@ module pwg_tb;
     end
   endtask
 
+  // Register port reset a given number of cfg_clk edges after the request rises
+  task automatic config_reset_on_request(int edges);
+    if ($realtime != config_fall_time) @(negedge cfg_clk);
+    while (!cfg_req) begin
+      @(negedge cfg_clk);
+    end
+    repeat (edges) @(negedge cfg_clk);
+    config_reset(CONFIG_RESET_CYCLES);
+  endtask
+
   task automatic check_reset_values(string when);
     config_check(ADDRESS_CONTROL, CONTROL_RESET, {"CONTROL ", when});
     config_check(ADDRESS_STATUS, STATUS_READY, {"STATUS ", when});
@@ -1106,14 +1116,7 @@ module pwg_tb;
           config_access(1'b1, ADDRESS_COUNT + 45, 32'h5A, data, completed);
         end
       end
-      begin
-        if ($realtime != config_fall_time) @(negedge cfg_clk);
-        while (!cfg_req) begin
-          @(negedge cfg_clk);
-        end
-        repeat (offset) @(negedge cfg_clk);
-        config_reset(CONFIG_RESET_CYCLES);
-      end
+      config_reset_on_request(offset);
     join
     config_check(ADDRESS_COUNT + 45, 32'h5A, $sformatf("COUNT[45] in the first cycle after a register port reset %0d cycles into a %s",
                                                       offset, pick(offset % 2 == 0, "read", "write")));
@@ -1231,14 +1234,7 @@ module pwg_tb;
       config_read(ADDRESS_RESULTS, results_before);
       fork
         config_access(1'b1, ADDRESS_COMMAND, command_word(OPERATION_COMPUTE, 44), data, completed);
-        begin
-          if ($realtime != config_fall_time) @(negedge cfg_clk);
-          while (!cfg_req) begin
-            @(negedge cfg_clk);
-          end
-          repeat (offset) @(negedge cfg_clk);
-          config_reset(CONFIG_RESET_CYCLES);
-        end
+        config_reset_on_request(offset);
       join
       wait_cycles(100);
       config_read(ADDRESS_STATUS, status);
@@ -1889,14 +1885,7 @@ module pwg_tb;
     end
     fork
       config_access(1'b1, ADDRESS_COMMAND, command_word(OPERATION_CLEAR, 46), data, completed);
-      begin
-        if ($realtime != config_fall_time) @(negedge cfg_clk);
-        while (!cfg_req) begin
-          @(negedge cfg_clk);
-        end
-        repeat (12) @(negedge cfg_clk);
-        config_reset(CONFIG_RESET_CYCLES);
-      end
+      config_reset_on_request(12);
     join
     if (completed) begin
       error("a command behind a full command queue was acknowledged before a slot was free");

@@ -104,13 +104,9 @@ package pwg_tb_pkg;
     return text;
   endfunction
 
-  // Entry e of the outer product x x^H, as a k = 0 update of a zero covariance leaves it
-  function automatic logic [63:0] outer_product_entry(logic [255:0] x, int entry);
-    int i;
-    int j;
+  // Row and column of upper-triangle entry e, counted row by row
+  function automatic void entry_position(int entry, output int i, output int j);
     int e;
-    longint re;
-    longint im;
     e = 0;
     for (int row = 0; row < 8; row++) begin
       for (int column = row; column < 8; column++) begin
@@ -121,6 +117,15 @@ package pwg_tb_pkg;
         e++;
       end
     end
+  endfunction
+
+  // Entry e of the outer product x x^H, as a k = 0 update of a zero covariance leaves it
+  function automatic logic [63:0] outer_product_entry(logic [255:0] x, int entry);
+    int i;
+    int j;
+    longint re;
+    longint im;
+    entry_position(entry, i, j);
     re = longint'(component_real(x, i)) * component_real(x, j) + longint'(component_imag(x, i)) * component_imag(x, j);
     im = longint'(component_imag(x, i)) * component_real(x, j) - longint'(component_real(x, i)) * component_imag(x, j);
     return {saturate32(im), saturate32(re)};
@@ -152,17 +157,7 @@ package pwg_tb_pkg;
     logic [63:0] result;
     int          i;
     int          j;
-    int          e;
-    e = 0;
-    for (int row = 0; row < 8; row++) begin
-      for (int column = row; column < 8; column++) begin
-        if (e == entry) begin
-          i = row;
-          j = column;
-        end
-        e++;
-      end
-    end
+    entry_position(entry, i, j);
     exact[0] = longint'(component_real(x, i)) * component_real(x, j) + longint'(component_imag(x, i)) * component_imag(x, j);
     exact[1] = longint'(component_imag(x, i)) * component_real(x, j) - longint'(component_real(x, i)) * component_imag(x, j);
     for (int part = 0; part < 2; part++) begin
