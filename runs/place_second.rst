@@ -11,7 +11,7 @@ RTL of af3af12. Slack is read as in the first placement, at SS in the
 functional mode from placement parasitics and ideal clocks, and SRAM paths
 rest on the typical-only model.
 
-.. image:: place.png
+.. image:: place_second.png
 
 .. list-table::
    :header-rows: 1

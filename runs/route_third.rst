@@ -4,6 +4,12 @@ Third route
 The third route starts from the input stage fix (0fcd480) and changes three
 things ahead of routing, each aimed at a cause found in the second route.
 
+.. image:: place.png
+   :width: 480
+
+The picture is the third route's placement, written by ``make
+place-picture``.
+
 Constants carried through gates
 -------------------------------
 
