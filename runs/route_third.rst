@@ -117,10 +117,13 @@ gates of iterate rows 4 and 5 cross on M3 and M4::
     	bbox = (147.6360, 105.0480) - (147.6540, 105.0720) on Layer V3
 
 Those root nets carry the tree's double-spacing rule, and the clock-gate
-copies that ``cts_prepare.tcl`` makes by place sit close together there. The
-iteration limit is now 6, so that the route ends with a database after about
-three and a half hours, and the few violations left go to an ECO on the
-routed database.
+copies that ``cts_prepare.tcl`` makes by place sit close together there.
+Before global routing, every net below a clock gate now takes the default
+rule (476 nets on this run's clock-tree database), and only the 19 nets of
+the trees above the gates keep theirs. The iteration limit is now 6, so that
+the route ends with a database after about three and a half hours, and what
+is left goes to an ECO on the routed database. Neither change has been
+through a route yet.
 
 Not done
 --------

@@ -14,6 +14,42 @@ foreach {cell_name port_name} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 detailed_placement
 check_placement
 
+# Gated clock nets without the tree's spacing rule
+# In the third route, 11 of the 15 violations that detailed routing could not
+# clear lay on double-spaced root nets below clock-gate copies, which sit
+# close together. Every net below a clock gate takes the default rule, and
+# the trees above the gates keep theirs.
+set block [ord::get_db_block]
+set pending {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend pending $net
+    }
+  }
+}
+set released 0
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+puts "Gated clock nets released from the spacing rule: $released"
+
 # Routing room on the lower layers
 # The second route's global route used M2 to 40.8% and M3 to 34.3% but M5 to
 # M7 under 9%, and its first detailed-routing iteration left 35,619
