@@ -29,12 +29,12 @@ include flow/Makefile.flow
 -include flow/Makefile.sims
 -include flow/Makefile.reports
 
-# Sign-off: every stage from the checkout to GDS, the sign-off command with
-# every group in both modes, and the project's own checks. Each check runs
+# Sign-off: every stage from the checkout to GDS and the hand-off views, the
+# sign-off command with every group in both modes, and the project's own checks. Each check runs
 # whatever the others gave, and the target fails if any of them failed.
 PWG_SIGNOFF_CHECKS := scan-sim reset-sim report-loops check-signoff-targets check-final-targets
 
-signoff: finish
+signoff: finish views
 	@mkdir -p build/signoff
 	@rm -f build/signoff/own_checks.txt
 	@$(SIGNOFF) run signoff/pwg.toml -j $(JOBS) --out build/signoff/pwg 2>&1 | tee build/signoff/pwg.log | tail -60; \

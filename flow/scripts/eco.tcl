@@ -111,8 +111,12 @@ proc pwg_eco_net_pins {net} {
 proc pwg_eco {} {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
-  set setup_margin $::env(SETUP_SLACK_MARGIN)
-  set hold_margin $::env(HOLD_SLACK_MARGIN)
+  foreach {name variable} {setup_margin PWG_ECO_SETUP_MARGIN hold_margin PWG_ECO_HOLD_MARGIN} {
+    if {![info exists ::env($variable)] || ![string is double -strict $::env($variable)]} {
+      error "ECO: $variable is not set to a number"
+    }
+    set $name $::env($variable)
+  }
 
   # What detailed routing left
   lassign [pwg_eco_violations [file join $::env(REPORTS_DIR) 5_route_drc.rpt]] \
