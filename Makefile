@@ -29,16 +29,19 @@ include flow/Makefile.flow
 -include flow/Makefile.sims
 -include flow/Makefile.reports
 
-# Sign-off: every stage from the checkout to GDS and the hand-off views, the
-# sign-off command with every group in both modes, and the project's own checks. Each check runs
+# Sign-off: every stage from the checkout to GDS, the hand-off views (written
+# beside the sign-off command, which does not read them), the sign-off command
+# with every group in both modes, and the project's own checks. Each check runs
 # whatever the others gave, and the target fails if any of them failed.
 PWG_SIGNOFF_CHECKS := scan-sim reset-sim report-loops check-signoff-targets check-final-targets
 
-signoff: finish views
+signoff: finish
 	@mkdir -p build/signoff
 	@rm -f build/signoff/own_checks.txt
-	@$(SIGNOFF) run signoff/pwg.toml -j $(JOBS) --out build/signoff/pwg 2>&1 | tee build/signoff/pwg.log | tail -60; \
-	  echo "signoff $$( [ $${PIPESTATUS[0]} -eq 0 ] && echo exit-0 || echo FAIL ): $$(tail -1 build/signoff/pwg.log)" >> build/signoff/own_checks.txt
+	@$(MAKE) --no-print-directory views > build/signoff/views.log 2>&1 & views=$$!; \
+	  $(SIGNOFF) run signoff/pwg.toml -j $(JOBS) --out build/signoff/pwg 2>&1 | tee build/signoff/pwg.log | tail -60; \
+	  echo "signoff $$( [ $${PIPESTATUS[0]} -eq 0 ] && echo exit-0 || echo FAIL ): $$(tail -1 build/signoff/pwg.log)" >> build/signoff/own_checks.txt; \
+	  if wait $$views; then echo "views PASS"; else echo "views FAIL (build/signoff/views.log)"; fi >> build/signoff/own_checks.txt
 	@for check in $(PWG_SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then \
 	    echo "$$check PASS" >> build/signoff/own_checks.txt; \
