@@ -4,6 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
+# For example --record, after a change that moves the main figures
+SIGNOFF_ARGS ?=
 
 .PHONY: all model cases unit bench function early check-targets ci signoff clean
 
@@ -39,7 +41,7 @@ signoff: finish
 	@mkdir -p build/signoff
 	@rm -f build/signoff/own_checks.txt
 	@$(MAKE) --no-print-directory views > build/signoff/views.log 2>&1 & views=$$!; \
-	  $(SIGNOFF) run signoff/pwg.toml -j $(JOBS) --out build/signoff/pwg 2>&1 | tee build/signoff/pwg.log | tail -60; \
+	  $(SIGNOFF) run signoff/pwg.toml $(SIGNOFF_ARGS) -j $(JOBS) --out build/signoff/pwg 2>&1 | tee build/signoff/pwg.log | tail -60; \
 	  echo "signoff $$( [ $${PIPESTATUS[0]} -eq 0 ] && echo exit-0 || echo FAIL ): $$(tail -1 build/signoff/pwg.log)" >> build/signoff/own_checks.txt; \
 	  if wait $$views; then echo "views PASS"; else echo "views FAIL (build/signoff/views.log)"; fi >> build/signoff/own_checks.txt
 	@for check in $(PWG_SIGNOFF_CHECKS); do \

@@ -33,6 +33,12 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
+# Write data bits that no register field takes
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable field of the register map lies in bits 12 to 15 or 24 to 31, so those write data bits have no effect and synthesis drops their flops (Interface, Register map)"
+
 # Register port crossings between cfg_clk and clk
 [[crossing]]
 scheme = "synchroniser"

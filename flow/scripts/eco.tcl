@@ -15,7 +15,7 @@
 
 set ::pwg_eco_report [file join $::env(REPORTS_DIR) 5_eco.txt]
 set ::pwg_eco_lines {}
-set ::pwg_eco_extracted 0
+set ::pwg_eco_scripts [file dirname [file normalize [info script]]]
 
 proc pwg_eco_say {line} {
   puts "ECO: $line"
@@ -60,15 +60,20 @@ proc pwg_eco_violations {report} {
   return [list $count $nets $supply_only]
 }
 
-# Parasitics extracted from the routed wires, read at every corner
+# Parasitics extracted from the routed wires, read at every corner. The
+# extraction runs on a copy of the database in a session of its own, because
+# it drops the router's patches from the database that it reads.
 proc pwg_eco_extract {tag} {
-  if {!$::pwg_eco_extracted} {
-    define_process_corner -ext_model_index 0 X
-    set ::pwg_eco_extracted 1
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set database [file join $::env(RESULTS_DIR) 5_eco_$tag.odb]
   set spef [file join $::env(RESULTS_DIR) 5_eco_$tag.spef]
-  write_spef $spef
+  write_db $database
+  set ::env(PWG_DATABASE) $database
+  set ::env(PWG_SPEF) $spef
+  set ::env(PWG_RCX_RULES) $::env(RCX_RULES)
+  exec [info nameofexecutable] -no_splash -exit \
+    [file join $::pwg_eco_scripts extract.tcl] \
+    > [file join $::env(RESULTS_DIR) 5_eco_$tag.log] 2>@1
+  file delete $database
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
