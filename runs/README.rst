@@ -181,3 +181,13 @@ means the stage did not produce the figure.
      - 15 after iteration 5
      - 15,504
      - `Third route <route_third.rst>`_
+   * - Fourth route
+     - bcbb3e6 to detailed route, c660bb8 from the ECO stage on
+     - GDS and a full sign-off run
+     - +12.7 (sign-off)
+     - 0
+     - +6.0 (sign-off, FF)
+     - 0
+     - 0 from the router; the sign-off run read 39,400 routing and 31,768 deck markers after the ECO stage had dropped the router's patches
+     - 15,335
+     - `Fourth route <route_fourth.rst>`_
