@@ -137,5 +137,20 @@ Other misses
 - 12 bits of ``cfg_wdata`` are unread, because no register field lies in
   bits 12 to 15 or 24 to 31. They are now listed with that reason.
 
-A second ``make signoff``, with the ECO fix, the unread inputs listed and
-the pending list cut to these misses, was started at 010d528.
+Second sign-off run
+-------------------
+
+A second ``make signoff`` at 010d528 redid the ECO stage, finish and GDS with
+the extraction fix, and ran ``signoff run`` again with ``--record``. The
+final DEF now holds 194,754 patch rectangles and the GDS step printed no
+"Joining path" warning. Routing, drc and lvs passed, as did structure with
+the unread inputs listed, so the wire ends missing from the GDS had the same
+cause as the other markers. The deck ran on 85 of the die's 425 windows,
+with 46,914 markers in 17 rules that stock blocks also break, which are not
+judged. Slack, clocks, IR drop, power, gate-level simulation, equivalence,
+crossings, coverage and mutants passed again with the same figures.
+
+That run read ``signoff/pending`` as it stood at its start, so the rows for
+routing, drc and lvs were stale and those checks are marked failed for that
+reason alone. The rows are now gone. The misses left are the 34 slew pins
+and the 6 unbuffered scan ports (electrical), and the rtl register check.

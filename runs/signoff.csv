@@ -1,0 +1,19 @@
+name,figure,value
+pwg,bench_context_cycles,1173
+pwg,bench_snapshot_interval,35.86
+pwg,bench_snapshot_interval_mixed,39.53
+pwg,bench_workload_end_ns,21941.5
+pwg,bench_workload_start_ns,4470.1
+pwg,cell_area_um2,15335.5
+pwg,core_area_um2,39892.6
+pwg,die_area_um2,40956.4
+pwg,excepted_endpoints,268
+pwg,exceptions,10
+pwg,hold_slack_ns,0.005973
+pwg,max_delays_ns,11.0172
+pwg,period_ns,1.0172
+pwg,power_mw,76.5066
+pwg,setup_slack_ns,0.012704
+pwg,synth_cells,115150
+pwg,timed_endpoints,51440
+pwg,wire_length_um,662687
