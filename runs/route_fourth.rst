@@ -150,6 +150,15 @@ with 46,914 markers in 17 rules that stock blocks also break, which are not
 judged. Slack, clocks, IR drop, power, gate-level simulation, equivalence,
 crossings, coverage and mutants passed again with the same figures.
 
+The command ended with::
+
+    SIGNOFF FAIL pwg (not signed off): 23 passed; failed: routing, drc, lvs; open: rtl, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks passed again on this database: the views, the scan
+shift and reset simulations, the loop report, the targets check and the
+final floorplan and scan targets. The record check wrote 18 figures to
+``runs/signoff.csv``.
+
 That run read ``signoff/pending`` as it stood at its start, so the rows for
 routing, drc and lvs were stale and those checks are marked failed for that
 reason alone. The rows are now gone. The misses left are the 34 slew pins
