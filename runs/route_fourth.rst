@@ -163,3 +163,16 @@ That run read ``signoff/pending`` as it stood at its start, so the rows for
 routing, drc and lvs were stale and those checks are marked failed for that
 reason alone. The rows are now gone. The misses left are the 34 slew pins
 and the 6 unbuffered scan ports (electrical), and the rtl register check.
+
+Third sign-off run
+------------------
+
+With the pending list cut to the misses, ``signoff run`` on the same
+database (at a87a6a0, 65 minutes) ended with::
+
+    SIGNOFF OPEN pwg (not signed off): 27 passed; open: rtl, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check other than rtl and electrical passed, the record check
+included. The rtl check read 2,802 of 12,325 registers differing, as in the
+first run, against 5,469 of 11,290 in the second, so how it pairs registers
+whose names synthesis lost varies from run to run.
