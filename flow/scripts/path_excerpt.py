@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+"""Worst setup and hold path of each mode and corner from a sign-off run."""
+
+import re
+import sys
+from pathlib import Path
+
+SLACK = re.compile(r"^\s+(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)")
+
+
+def paths(report):
+    text = report.read_text()
+    for block in text.split("Startpoint:")[1:]:
+        block = "Startpoint:" + block
+        lines = block.splitlines()
+        for number, line in enumerate(lines):
+            match = SLACK.match(line)
+            if match:
+                yield float(match.group(1)), "\n".join(lines[: number + 1])
+                break
+        else:
+            sys.exit(f"no slack line in a path of {report}")
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: path_excerpt.py SIGNOFF_RUN_FOLDER")
+    timing = Path(sys.argv[1]) / "timing"
+    print("Worst paths of the sign-off run")
+    print("==============================")
+    print()
+    print("Written by ``make path-excerpt`` (flow/scripts/path_excerpt.py) from the")
+    print("timing reports of the last sign-off run (times in ns, loads in fF).")
+    print()
+    wanted = [("func", "SS", "setup"), ("func", "SS", "hold"), ("func", "FF", "hold"),
+              ("func", "FF", "setup"), ("shift", "SS", "setup"), ("shift", "SS", "hold"),
+              ("shift", "FF", "hold")]
+    for mode, corner, side in wanted:
+        report = timing / mode / corner / f"{side}.rpt"
+        if not report.is_file():
+            sys.exit(f"missing {report}")
+        found = list(paths(report))
+        if not found:
+            sys.exit(f"no path in {report}")
+        slack, text = min(found, key=lambda item: item[0])
+        title = f"{mode}, {corner}, {side}: {slack * 1000:.1f} ps"
+        print(title)
+        print("-" * len(title))
+        print()
+        print("::")
+        print()
+        for line in text.splitlines():
+            print("    " + line if line.strip() else "")
+        print()
+
+
+if __name__ == "__main__":
+    main()
