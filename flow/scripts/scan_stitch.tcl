@@ -367,10 +367,12 @@ foreach net [lsort -unique $emptied] {
 }
 utl::info FLW 947 "Scan enable: $removed buffers of global placement removed."
 
-# Buffer at the centre of its loads, which move from the root to its output
+# Buffer at the centre of its loads, which move from the root to its output.
+# The buffer and its net must not share a name, because a Verilog module
+# holds instances and nets in one name space.
 proc drive_group {name master iterms root} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master $name]
+  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
   set net [odb::dbNet_create $block $name]
   set x 0
   set y 0
