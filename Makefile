@@ -7,7 +7,7 @@ JOBS ?= 8
 # For example --record, after a change that moves the main figures
 SIGNOFF_ARGS ?=
 
-.PHONY: all model cases unit bench function early check-targets ci signoff clean
+.PHONY: all model cases unit bench function check-targets ci signoff clean
 
 all: place
 

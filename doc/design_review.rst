@@ -83,7 +83,8 @@ tests by their file under ``tests/unit``, and model tests by
      - medium
      - The lane count is the one nearest 50,000 cells among those that meet
        1,400 cycles.
-     - run record First synthesis
+     - run records "First synthesis" and "Lane count in the sequencer's unit
+       test"
    * - 10
      - The cycle budget counted too few lost reads.
      - low

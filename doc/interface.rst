@@ -264,7 +264,7 @@ Where requests meet
        the iterate registers but does not move to the result registers until
        every layer of the current one has left. Inputs keep flowing until the
        shadow slots fill.
-   * - Reads of ``FLAGS`` and a flag event in the same cycle
+   * - A write of ``FLAGS`` and a flag event in the same cycle
      - The event is kept. A write of one clears only flags that were already
        set before the write took effect.
 

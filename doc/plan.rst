@@ -408,11 +408,11 @@ Units
 The number of MAC lanes is the top-level parameter ``LANES``, 2 by default.
 It is chosen after the first synthesis as the count, among those that keep the
 rank-4 figure within 1,400 cycles, that brings the placed cell count nearest
-50,000. The first synthesis gave about 129,000 cells with two lanes, so
+50,000. The first synthesis gave about 132,000 cells with two lanes, so
 every count lies above 50,000 and the nearest is the smallest count that meets
-1,400 cycles. One lane does not meet it (about 1,420 to 1,450 cycles from fill
-to hand-off in the sequencer's unit test with a quarter of the reads lost), so
-``LANES`` is 2.
+1,400 cycles. One lane does not meet it (1,417 to 1,448 cycles from fill to
+result load in the sequencer's unit test with a quarter of the reads lost, run
+record "Lane count in the sequencer's unit test"), so ``LANES`` is 2.
 
 The SRAM read path is the longest structural path. A request is registered
 beside its macro at the edge after the arbiter selects it, the macro samples it

@@ -81,6 +81,26 @@ means the stage did not produce the figure.
      - -
      - 15,629
      - `Second placement <place_second.rst>`_
+   * - RTL freeze
+     - af3af12
+     - synthesis and outline
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `RTL freeze <rtl_freeze.rst>`_
+   * - Lane count in the sequencer's unit test
+     - 7a15f87
+     - unit test at one to three lanes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Lane count in the sequencer's unit test <lanes_unit.rst>`_
    * - Clock tree, first run
      - a50eb0e
      - repair after the tree, stopped
@@ -119,7 +139,7 @@ means the stage did not produce the figure.
      - +12.0
      - -
      - -
-     - 16,808
+     - -
      - `Clock tree trials <cts_first.rst>`_
    * - First route
      - 834700e
@@ -135,11 +155,11 @@ means the stage did not produce the figure.
      - 894dc94
      - detailed placement
      - -6.4
-     - -0.008
      - -
      - -
      - -
-     - 15,630
+     - -
+     - -
      - `Clock tree trials <cts_first.rst>`_
    * - Clock tree, fourth run
      - 894dc94
@@ -182,20 +202,20 @@ means the stage did not produce the figure.
      - 15,504
      - `Third route <route_third.rst>`_
    * - Fourth route
-     - bcbb3e6 to detailed route, c660bb8 from the ECO stage on
-     - GDS and a full sign-off run
+     - the third route's clock-tree database, bcbb3e6 for routing, c660bb8 from the ECO stage on
+     - GDS and three sign-off runs, the last SIGNOFF OPEN
      - +12.7 (sign-off)
      - 0
      - +6.0 (sign-off, FF)
      - 0
-     - 0 from the router; the sign-off run read 39,400 routing and 31,768 deck markers after the ECO stage had dropped the router's patches
+     - 0 from the router; the first sign-off run read 27,890 M2 minimum-area and 7,979 corner-spacing routing markers and 30,036 V1 enclosure deck markers after the ECO stage had dropped the router's patches
      - 15,335
      - `Fourth route <route_fourth.rst>`_
    * - Flat synthesis trial
      - 9a6b81e with flat synthesis settings
      - synthesis and zero-wire timing
      - -29.2 (no wires)
-     - -0.41 (no wires)
+     - -
      - -
      - -
      - -
@@ -232,7 +252,7 @@ means the stage did not produce the figure.
      - -
      - `Bench runs for review rows R2 and R6, and mutant 17 <bench_review_cases.rst>`_
    * - Continuous integration trials
-     - 17d769a with the CI changes
+     - 17d769a, then 64529ef
      - global placement, early sign-off and the placement checks
      - -
      - -

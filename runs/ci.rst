@@ -1,8 +1,8 @@
 Continuous integration
 ======================
 
-``make ci`` runs ``.ci/run``, which starts two branches side by side. The
-function checks are one sign-off run,
+``make ci`` runs ``.ci/run``, which starts the model test, the function
+checks and the flow side by side. The function checks are one sign-off run,
 ``signoff run signoff/pwg.toml --only lock,design,bench,coverage,mutants``.
 The flow branch runs ``make place-gp``, which takes the checkout through
 synthesis, the floorplan and the ORFS steps up to ``3_3_place_gp``, with the
@@ -14,6 +14,12 @@ scan stitch that ends global placement. Three checks then read
   constraint that matches nothing, an illegal macro or an unconnected supply,
   in the flow, functional and shift modes;
 * ``make check-targets-gp``, the floorplan and scan targets.
+
+Until 84f3fb8 the shift mode held ``scan_en`` at 1, which passes no clock
+edge through the clock gates in OpenSTA, so ``check_place.tcl`` skipped
+``check_setup`` in that mode. With ``scan_en`` free there, the skip was
+taken out, and ``make check-place-gp`` on the fifth route's global placement
+then printed ``PASS flow``, ``PASS func`` and ``PASS shift``.
 
 CI fails if any step fails. Each step writes its log, start and time to
 ``build/ci``, and the script ends with a table of them. Arguments of

@@ -16,8 +16,8 @@ The first grid joined the M6 straps straight to the M8 mesh. pdngen stopped::
 
 pdngen connects only neighbouring layers of a grid, so with no M7 straps the
 whole core counted as a channel on M6. We added thin M7 straps (0.544 um,
-21.6 um pitch, under the M8 and M9 mesh) with ``-cut_pitch 0.078`` to M6, as
-the closing notes give for this kit. M7 still carries signals, and M8 and M9
+21.6 um pitch, under the M8 and M9 mesh) with ``-cut_pitch 0.078`` to M6,
+which keeps the cuts at the deck's spacing. M7 still carries signals, and M8 and M9
 carry power only. The grid then built, and ``check_power_grid`` passed on
 both nets once the cells were placed. The via spacing is unchecked until the
 first DRC run.

@@ -17,7 +17,7 @@ Synthesis and placement
 Synthesis gave 114,719 cells and 20,557 um2 (fourth route: 115,158 and
 20,553). ``constants.tcl`` still replaced 12,080 constant gates by tie cells
 before the floorplan, so the constants that hierarchical synthesis leaves at
-module boundaries remain (``runs/synth_flat.rst``).
+module boundaries remain (run record "Flat synthesis trial").
 
 The stitch found only the cfg_clk chain's SE pins on the scan-enable root::
 
@@ -56,7 +56,7 @@ Routing
 
 Global routing had no overflow, with M2 at 49.5% and M3 at 42.0% of their
 capacity and 476 gated clock nets released from the tree's spacing rule, as
-in the fourth route. Detailed routing ended clean after iteration 4, in 81.5
+in the fourth route. Detailed routing ended clean after iteration 5, in 81.5
 minutes on 12 threads (peak 37.9 GB):
 
 .. list-table::
@@ -150,8 +150,9 @@ The machine's time limit came while the views and the sign-off run were
 starting, so none of the fixes has a sign-off result yet. What the run did
 show:
 
-- The synthesized netlist passes the rtl check with the new synthesis
-  settings (run record "RTL comparison of the synthesized netlist").
+- The rtl check was not run on this run's netlist. A probe on a netlist
+  synthesized with the same settings passed (run record "RTL comparison of
+  the synthesized netlist").
 - Once extracted, no net misses the slew limit, though this run's scan
   enable still hung on the repair buffers of global placement.
 - The ECO's repair path works on a real database once it reads the extracted

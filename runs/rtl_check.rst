@@ -76,4 +76,5 @@ check's random runs.
      - PASS, 2,479 of 37,918 compare points resting on 20,000 random cycles
 
 The last row is a probe on the synthesized netlist, not the final one. The
-fifth route's sign-off run gives the check on the final netlist.
+fifth route stopped before its sign-off run, so the check has not yet run on
+a final netlist.

@@ -17,7 +17,9 @@ That is the outline the second placement already used, so the placed
 database of that run stands. The core is 1.5:1 with west and east as the
 short edges, and the die is 247.86 x 165.24 um with a margin of 30 sites by
 4 rows. ``flow/config.mk`` holds the figures, and ``PWG_RTL_FROZEN = 1``
-makes the target check hold the placed utilization to 54% +- 1.
+made the target check hold the placed utilization to 54% +- 1. The check
+now holds the core to this outline in sites and rows and reports the
+utilization as a note (run record "Target check on a turned bank").
 
 The placement slack of -12.0 ps (15 endpoints, all in the QR normalizer) did
 not call for an RTL change: repair after the clock tree closed it (see the
@@ -35,6 +37,6 @@ Changes after freeze
        job, not one cycle later (``rtl/pwg_input.sv``)
      - Failing test: the rank race in ``test=type2`` showed a Type II vector
        that triggered at the old rank and computed four layers at the new
-       one (``runs/mutants_second.rst``)
+       one (run record "Second mutant run")
 
 The outline stays at 4,530 sites by 604 rows.

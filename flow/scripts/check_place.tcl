@@ -36,18 +36,14 @@ foreach line [split $sdc_output \n] {
 }
 
 # Unconstrained endpoints
-# In shift mode the clock gates' SE is held at 1, which OpenSTA passes no
-# clock edge through, so their registers are judged only in the other modes.
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-if {$mode ne "shift"} {
-  utl::teeStringBegin
-  check_setup -verbose
-  set setup_output [utl::teeStringEnd]
-  foreach line [split $setup_output \n] {
-    if {[regexp -nocase {^(warning|error)} $line]} {
-      fail "$mode: check_setup: $line"
-    }
+utl::teeStringBegin
+check_setup -verbose
+set setup_output [utl::teeStringEnd]
+foreach line [split $setup_output \n] {
+  if {[regexp -nocase {^(warning|error)} $line]} {
+    fail "$mode: check_setup: $line"
   }
 }
 
