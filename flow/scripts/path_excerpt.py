@@ -34,7 +34,7 @@ def main():
     print()
     wanted = [("func", "SS", "setup"), ("func", "SS", "hold"), ("func", "FF", "hold"),
               ("func", "FF", "setup"), ("shift", "SS", "setup"), ("shift", "SS", "hold"),
-              ("shift", "FF", "hold")]
+              ("shift", "FF", "setup"), ("shift", "FF", "hold")]
     for mode, corner, side in wanted:
         report = timing / mode / corner / f"{side}.rpt"
         if not report.is_file():
