@@ -373,11 +373,15 @@ not listed below passed.
      - passed with exclusions
      - Four coverage exclusions, each with its reason in the sign-off
        configuration, and eight surviving mutants explained in the run
-       record Second mutant run.
-   * - ECO repair
+       record "Second mutant run".
+   * - SPEF at FF
+     - same as SS
+     - The kit has one set of extraction rules, so the FF SPEF holds the SS
+       parasitics and only the cell delays differ.
+   * - GDS read-back
      - not run
-     - The ECO stage found nothing to repair on the fourth route, so its
-       repair path has not run on a real database.
+     - The views copy the GDS without reading it back. The sign-off command
+       reads the flow's own GDS for the deck and LVS.
    * - ``cfg_clk`` insertion delay, dynamic IR drop, current density
      - not run
      - Only the ``clk`` insertion delay is reported, and the drop is static.
