@@ -29,8 +29,8 @@ function:
 
 include flow/Makefile.flow
 include flow/Makefile.ci
--include flow/Makefile.sims
--include flow/Makefile.reports
+include flow/Makefile.sims
+include flow/Makefile.reports
 include flow/Makefile.views
 
 # Sign-off: every stage from the checkout to GDS, the hand-off views (written

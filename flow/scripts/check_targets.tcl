@@ -70,7 +70,7 @@ if {[dict get $settings PWG_RTL_FROZEN] == 1} {
 set orientations {0 MY 1 R0 2 MY 3 R0 4 R180 5 MX 6 R180 7 MX}
 set banks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64" && [regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> index]} {
+  if {[[$inst getMaster] getName] eq [dict get $settings PWG_SRAM] && [regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> index]} {
     dict set banks $index $inst
   }
 }
