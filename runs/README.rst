@@ -273,8 +273,8 @@ means the stage did not produce the figure.
      - `Hand-off views and loop report of the fourth route <views_fourth.rst>`_
    * - Fifth route
      - ce374da to detailed route, c43d877 for the ECO stage
-     - GDS, stopped as the sign-off run started
-     - +35.9 (final report)
+     - GDS, stopped as the sign-off run started; a later sign-off run on the database failed on the netlist's shared names
+     - +35.9 (final report), +33.9 (sign-off)
      - 0
      - +7.1 (final report; ECO -3.8 to +9.4)
      - 0

@@ -163,3 +163,56 @@ Not checked: sign-off timing, electrical, drc, lvs, rtl on the final
 netlist, the scan-port buffers in the final netlist, and the shift mode's
 timing of ``scan_en``. The next run starts from an empty build folder at the
 commit that holds the stitch fix (d1020f5) and the ECO fix (c43d877).
+
+Checks on the final database after the stop
+-------------------------------------------
+
+With the machine back, we ran the project's checks and one full
+``signoff run signoff/pwg.toml -j 3`` on the fifth route's final database,
+in a separate checkout at 8ecbbaf whose build folder was this run's, with an
+empty pending list. The scan and reset simulations, the loop report and five
+of the sign-off checks stopped on the same fault::
+
+    %Error: .../netlist.v:181274:21: Unsupported in C: Instance has the same name as variable: 'scan_en_branch_4_0'
+    error run: yosys exited with 1: .../layout/final.v:181274: ERROR: Cannot add cell `\scan_en_branch_4_0' because a signal with the same name was already created
+    fail SS: 5 of 112756 loaded nets have no or partial parasitics (unrouted or open?): scan_en_leaf_4_0, scan_en_trunk_4, ...
+    FAIL 5 loaded drivers have no parasitics in the SPEF, first scan_en_branch_4_0/Y, ...
+
+The stitch named each scan-enable tree buffer after the net that it drives.
+OpenROAD accepts that, but a Verilog module holds instances and nets in one
+name space, so Verilator, Icarus and Yosys refuse the written netlist, and
+the SPEF's name map joins the net to the wrong object. The buffers are now
+named with a ``_buffer`` suffix (7a15f87). In this run only the 5 buffers of
+the small tree shared a name, because the full tree came with d1020f5. With
+the 5 instances renamed in a copy of the written netlist, ``make scan-sim``
+passed all 8 chains and ``make reset-sim`` passed.
+
+The sign-off run ended SIGNOFF FAIL after 86 minutes. Apart from the checks
+that could not read the netlist (gatesim, equiv, rtl, structure, crossings,
+power, ir and parasitics) and the record, which holds the fourth route's
+figures, every check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fourth route, third sign-off run
+     - Fifth route, this run
+   * - electrical
+     - OPEN, 34 scan-enable pins over the slew limit, 6 scan ports without
+       a buffer
+     - PASS, 13 of 13
+   * - slack (both modes, SS and FF)
+     - PASS, setup +12.7 ps, hold +6.0 ps
+     - PASS, setup +33.9 ps, hold +9.4 ps
+   * - routing, drc, lvs
+     - PASS
+     - PASS
+   * - rtl, equiv, gatesim
+     - OPEN (rtl), PASS
+     - not run, netlist refused
+
+``make check-final-targets`` passed on the database, and ``make
+check-place-gp`` passed in all three modes on its global placement once the
+shift mode's unconstrained-endpoint check was no longer skipped (run record
+"Continuous integration").
