@@ -231,6 +231,6 @@ Synthesis and the floorplan, mostly on one core, now set CI's time, which is
 still above the aim of 20 minutes. The lock check reported N/A in the copy,
 because no locked files lie beside it.
 
-The CI that runs on landing ran the whole script on the landing at 6266414
-and passed in 1,135 s (19 minutes), on a machine of its own. That is within
-the aim of 20 minutes. Its step times were not returned to us.
+The CI that runs on every landing passed on the landing at 6266414 in
+1,135 s (19 minutes), within the aim of 20 minutes. Its step times are not in
+our records.
