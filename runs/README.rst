@@ -101,6 +101,16 @@ means the stage did not produce the figure.
      - -
      - -
      - `Lane count in the sequencer's unit test <lanes_unit.rst>`_
+   * - Constants across module boundaries
+     - 64b0104 with ``SYNTH_OPT_HIER = 1``
+     - detailed placement
+     - -70.3
+     - -48.6
+     - -
+     - -
+     - -
+     - 13,536
+     - `Constants across module boundaries <synth_opt_hier.rst>`_
    * - Clock tree, first run
      - a50eb0e
      - repair after the tree, stopped
