@@ -291,3 +291,13 @@ means the stage did not produce the figure.
      - 0 from the router, 0 after the ECO
      - 15,598
      - `Fifth route <route_fifth.rst>`_
+   * - Sixth route
+     - 7a15f87, one clean ``make signoff``
+     - GDS, views and SIGNOFF PASS, every project check passing
+     - +19.4 (sign-off)
+     - 0
+     - +2.5 (sign-off, FF)
+     - 0
+     - 1 from the router, 0 after the ECO
+     - 15,382
+     - `Sixth route <route_sixth.rst>`_, `Worst paths of the sign-off run <paths.rst>`_

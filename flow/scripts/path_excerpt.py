@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst setup and hold path of each mode and corner from a sign-off run."""
+"""Worst setup and hold paths at SS and FF from a sign-off run."""
 
 import re
 import sys
@@ -32,9 +32,10 @@ def main():
     print("Written by ``make path-excerpt`` (flow/scripts/path_excerpt.py) from the")
     print("timing reports of the last sign-off run (times in ns, loads in fF).")
     print()
-    wanted = [("func", "SS", "setup"), ("func", "SS", "hold"), ("func", "FF", "hold"),
-              ("func", "FF", "setup"), ("shift", "SS", "setup"), ("shift", "SS", "hold"),
-              ("shift", "FF", "setup"), ("shift", "FF", "hold")]
+    # The shift mode's hold paths are the functional mode's, since both
+    # time the scan paths, so only its setup (scan_en) is added.
+    wanted = [("func", "SS", "setup"), ("func", "SS", "hold"), ("func", "FF", "setup"),
+              ("func", "FF", "hold"), ("shift", "SS", "setup")]
     for mode, corner, side in wanted:
         report = timing / mode / corner / f"{side}.rpt"
         if not report.is_file():
