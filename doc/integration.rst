@@ -11,17 +11,18 @@ what the chip team needs to place, supply, clock and test the block. The
 ports and their behaviour are defined in the interface specification, and
 the arithmetic, floorplan and clocking in the specification.
 
-The block is not signed off yet. Its open items are listed at the end.
+The block is signed off as release 1.0. The checks that were not run, or
+that ran with a limit of their own, are listed at the end.
 
 Measured figures
 ----------------
 
 Every figure that depends on a run is kept in this table, so that it can be
-refreshed from the next signed-off run in one place. The fourth route is the
-run record of that name. Its first sign-off run is ``signoff run`` with every
-group in both modes on the fourth route's database, and its loop report is
-``make report-loops`` on a copy of the same final database with the sign-off
-run's extracted SS parasitics. All timing is at SS (0.63 V, 100 C) in the
+refreshed from the next signed-off run in one place. All of them come from
+the sixth route (release 1.0): its ``signoff run`` with every group in both
+modes, its loop report (``make report-loops`` on the final database with the
+flow's extracted SS parasitics) and its target check (``make
+check-signoff-targets``). All timing is at SS (0.63 V, 100 C) in the
 functional mode, with extracted parasitics and 5% OCV.
 
 .. list-table::
@@ -30,46 +31,46 @@ functional mode, with extracted parasitics and 5% OCV.
 
    * - Figure
      - Value
-     - Run
+     - Source
    * - Setup slack, worst path
-     - +12.7 ps
-     - fourth route, first sign-off run
+     - +19.4 ps
+     - sign-off run
    * - Hold slack, worst over SS, TT and FF
-     - +6.0 ps (FF)
-     - fourth route, first sign-off run
+     - +2.5 ps (FF)
+     - sign-off run
    * - ``clk`` insertion delay from the pin, every flop and SRAM clock pin
-     - 211.6 to 284.7 ps (limit 350 ps)
-     - fourth route, first sign-off run
+     - 202.8 ps (an SRAM clock pin, estimate) to 285.1 ps (limit 350 ps)
+     - loop report
    * - ``clk`` sinks
-     - 12,222 flops and 8 SRAM clock pins
-     - fourth route, loop report
+     - 12,211 flops and 8 SRAM clock pins
+     - loop report
    * - Delay of the constraints' driving cell ahead of the ``clk`` pin
-     - 29.2 ps
-     - fourth route, first sign-off run
+     - 28.6 ps
+     - loop report
    * - Mean ``clk`` arrival at the registers, from the pin
-     - 233.9 ps
-     - fourth route, loop report
+     - 238.5 ps
+     - loop report
    * - Clock skew and clock slew
-     - 53.6 ps and 34.3 ps
-     - fourth route, first sign-off run
+     - 52.2 ps and 25.6 ps
+     - sign-off run
    * - Accumulate-loop setup slack, lanes 0 and 1
-     - +323.0 ps and +308.1 ps
-     - fourth route, first sign-off run
+     - +323.2 ps and +412.3 ps
+     - loop report
    * - Setup slack from the product stage into the accumulator, lanes 0 and 1
-     - +163.1 ps and +166.0 ps
-     - fourth route, loop report
+     - +147.1 ps and +289.3 ps
+     - loop report
    * - Static IR drop, worst rail
-     - 1.69% (10.6 mV, limit 2.5% or 15.75 mV)
-     - fourth route, first sign-off run
+     - 1.64% (10.3 mV on VDD, limit 2.5% or 15.75 mV)
+     - sign-off run
    * - IR drop left to the chip's grid within 2.5%
-     - 0.81% (5.1 mV)
+     - 0.86% (5.4 mV)
      - derived from the row above
    * - Power over the workload run
-     - 76.5 mW (46.4 mW in the SRAMs), about 121 mA at 0.63 V
-     - fourth route, first sign-off run, current derived
+     - 76.9 mW (46.4 mW in the SRAMs), about 122 mA at 0.63 V
+     - sign-off run, current derived
    * - Placed cells, utilization
-     - 111,895 cells, 52.9%
-     - fourth route, first sign-off run
+     - 112,056 cells, 53.1%
+     - target check
 
 Outline and placement
 ---------------------
@@ -90,7 +91,8 @@ register files and the QR normalizer (Specification, Floorplan).
 Pins
 ----
 
-The pins were listed from the fourth route's final database and are placed
+The pins were listed from the fourth route's final database, and the sixth
+route's pins lie at the same places on the same layers. They are placed
 by ``flow/scripts/pins.tcl``. Positions are pin centres, in um from the
 die's south-west corner, along the edge. West and east pins alternate
 between M4 (0.192 x 0.024 um) and M6 (0.192 x 0.032 um), and north pins are
@@ -174,7 +176,7 @@ Clocks
    * - ``cfg_clk``
      - 245.76 MHz (4,069.0 ps), asynchronous to ``clk``
      - north, x 2.27 um
-     - the register port front end and its synchronizers (75 flops)
+     - the register port front end and its synchronizers (74 flops)
 
 The ``clk`` tree starts at a root buffer at the centre of the middle band.
 Its insertion delay is counted from the ``clk`` pin to the clock pin of each
@@ -280,8 +282,8 @@ Scan and test mode
 ------------------
 
 Every flop is a scan flop, stitched into eight chains after placement by
-``flow/scripts/scan_stitch.tcl``. Chains 0 to 6 run on ``clk`` with 1,746
-flops each, and chain 7 runs on ``cfg_clk`` with 75, so no chain mixes clocks
+``flow/scripts/scan_stitch.tcl``. Chains 0 to 6 run on ``clk`` with 1,744 or
+1,745 flops each, and chain 7 runs on ``cfg_clk`` with 74, so no chain mixes clocks
 and none needs a lockup latch. ``scan_in[k]`` and ``scan_out[k]`` are the ends
 of chain k.
 
@@ -316,8 +318,9 @@ use the project's own behavioural model of the macro.
 Open items and checks not run
 -----------------------------
 
-The third sign-off run of the fourth route ended SIGNOFF OPEN. Every check
-not listed below passed.
+The sixth route's sign-off run ended SIGNOFF PASS, and every project check
+passed. The table lists what was not run, what was allowed, and the checks
+that passed with a limit of their own.
 
 .. list-table::
    :header-rows: 1
@@ -326,37 +329,18 @@ not listed below passed.
    * - Check or item
      - State
      - Reason
-   * - rtl (RTL against the netlist, register by register)
-     - open
-     - 2,802 of 12,325 paired registers differ in next state in the fourth
-       route. Yosys recoded three state machines and renamed rows of the QR
-       normalizer's delay line, so the check could not pair them (run record
-       "RTL comparison of the synthesized netlist"). Synthesis now keeps both,
-       and on the synthesized netlist the check passes. It has not yet been
-       run on a final netlist.
-   * - electrical, slew
-     - open
-     - 34 scan-enable pins in the QR normalizer reach 0.343 ns of slew
-       against 0.32 ns at SS, because the flow's estimates leave out the
-       vias' resistance (run record "Parasitic estimates against
-       extraction"). The stitch script now builds scan enable as a buffer
-       tree, and the ECO stage repairs slew on extracted parasitics. Neither
-       has been through a sign-off run yet.
-   * - electrical, port buffers
-     - open
-     - 6 scan ports (among them ``scan_in[1]``, ``scan_in[2]``,
-       ``scan_in[7]``, ``scan_out[1]`` and ``scan_out[6]``) meet logic with no
-       buffer, because the chains were stitched after the port buffers were
-       placed. The stitch script now gives every scan port its own buffer,
-       which has not yet been through a sign-off run.
    * - antenna
      - not applicable
      - The kit has no antenna rules, so the block's antennas are not checked.
    * - drc, deck markers
      - not judged
-     - In the second sign-off run the deck ran on 85 of the die's 425
-       windows and found 46,914 markers in 17 rules that stock blocks also
-       break.
+     - The deck ran on 85 of the die's 425 windows and found 47,543 markers
+       in 16 rules that stock blocks also break, which the sign-off command
+       does not judge.
+   * - LVS
+     - no devices
+     - The kit has no LVS deck, so LVS traced the GDS's metal and vias to the
+       cells' pins without extracting devices.
    * - frozen, rebuilt, levels, faults
      - not applicable
      - No frozen netlist, committed view, lower level or planted fault is
