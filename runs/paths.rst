@@ -1,5 +1,5 @@
 Worst paths of the sign-off run
-==============================
+===============================
 
 Written by ``make path-excerpt`` (flow/scripts/path_excerpt.py) from the
 timing reports of the last sign-off run (times in ns, loads in fF).

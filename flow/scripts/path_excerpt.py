@@ -26,8 +26,9 @@ def main():
     if len(sys.argv) != 2:
         sys.exit("usage: path_excerpt.py SIGNOFF_RUN_FOLDER")
     timing = Path(sys.argv[1]) / "timing"
-    print("Worst paths of the sign-off run")
-    print("==============================")
+    title = "Worst paths of the sign-off run"
+    print(title)
+    print("=" * len(title))
     print()
     print("Written by ``make path-excerpt`` (flow/scripts/path_excerpt.py) from the")
     print("timing reports of the last sign-off run (times in ns, loads in fF).")
