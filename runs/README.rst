@@ -301,3 +301,13 @@ means the stage did not produce the figure.
      - 1 from the router, 0 after the ECO
      - 15,382
      - `Sixth route <route_sixth.rst>`_, `Worst paths of the sign-off run <paths.rst>`_
+   * - Release 1.0
+     - f818b64
+     - ``signoff run --release`` on the sixth route's database, SIGNOFF PASS
+     - +19.4 (sign-off)
+     - 0
+     - +2.5 (sign-off, FF)
+     - 0
+     - 0
+     - 15,382
+     - `Release 1.0 <release_1_0.rst>`_

@@ -87,10 +87,10 @@ The first iteration of detailed routing took 68 minutes at 8 threads and
 
 The second iteration ran at about 8 minutes for each tenth, and its running
 count fell from 35,619 to 12,053 by 80% of the way (after 71 minutes), so
-detailed routing needs several hours at this density. It was stopped
-by the machine's time limit while still running, so no routed database came out of it. M2 carried 41% of its global
-routing capacity, and every standard cell reaches its pins there, so the
-next run should give M2 more room at global route (a larger M2 adjustment)
-and should not add a tie cell for every constant load, which put 10,417 tie
-cells into the rows. Whether the router converges at all was not known when
-this record was written.
+detailed routing needs several hours at this density. It was stopped by the
+machine's time limit while still running, so no routed database came out of
+it. M2 carried 41% of its global routing capacity, and every standard cell
+reaches its pins there, so the next run should give M2 more room at global
+route (a larger M2 adjustment) and should not add a tie cell for every
+constant load, which put 10,417 tie cells into the rows. Whether the router
+converges at all was not known when this record was written.

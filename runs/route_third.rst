@@ -128,6 +128,7 @@ through a route yet.
 Not done
 --------
 
-The run was still in iteration 6 when this record was written, with a
-limit of 20 and too little of the machine's time limit left to finish, so there is no routed database,
-GDS, final netlist or SPEF from it, and no sign-off run on it. The figures above are the flow's own, with global-route parasitics.
+The run was still in iteration 6 when this record was written, with a limit
+of 20 and too little of the machine's time limit left to finish, so there is
+no routed database, GDS, final netlist or SPEF from it, and no sign-off run
+on it. The figures above are the flow's own, with global-route parasitics.
