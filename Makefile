@@ -35,9 +35,10 @@ include flow/Makefile.views
 
 # Sign-off: every stage from the checkout to GDS, the hand-off views (written
 # beside the sign-off command, which does not read them), the sign-off command
-# with every group in both modes, and the project's own checks. Each check runs
-# whatever the others gave, and the target fails if any of them failed.
-PWG_SIGNOFF_CHECKS := scan-sim reset-sim report-loops check-signoff-targets check-final-targets
+# with every group in both modes, the project's own checks and the stage
+# checksums (build/flow/checksums.txt). Each check runs whatever the others
+# gave, and the target fails if any of them failed.
+PWG_SIGNOFF_CHECKS := scan-sim reset-sim report-loops check-signoff-targets check-final-targets checksums
 
 signoff: finish
 	@mkdir -p build/signoff

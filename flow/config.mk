@@ -84,6 +84,12 @@ export POST_GLOBAL_PLACE_TCL = $(PWG_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PWG_SCRIPTS)/release_channels.tcl
 export POST_DETAIL_PLACE_TCL = $(PWG_SCRIPTS)/connect_supplies.tcl
 export PWG_SCAN_CHAINS = $(WORK_HOME)/scan_chains.txt
+# Slew and capacitance are repaired to 80% of their limits here and at global
+# route. Extraction reads the slew of nets with 33 pins or more up to 1.39
+# times the placement estimate (90th percentile) and up to 1.25 times the
+# global-route estimate (record "Parasitic estimates against extraction").
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree
 # Strong SLVT buffers, clock wires estimated on M5 and copies of the large
@@ -107,6 +113,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 # tiles, had not changed them after 16 minutes at 40%. Violations left after
 # the limit stand in the route's report and go to the ECO stage.
 export DETAILED_ROUTE_END_ITERATION = 6
+# The ECO on the routed database repairs, on extracted parasitics, slack under
+# 5 ps at either corner and slew or capacitance over 95% of the limit, in up to
+# three rounds, and fails if any remains. The floors cover the difference
+# between two builds of one commit: the worst hold slack at FF was +2.5 ps in
+# one and +3.3 ps in the other.
+export PWG_ECO_SETUP_FLOOR = 5
+export PWG_ECO_HOLD_FLOOR = 5
+export PWG_ECO_ELECTRICAL_MARGIN = 5
+export PWG_ECO_ROUNDS = 3
 
 # Finish
 # Signoff reads M8 and M9 with resistance, the platform without

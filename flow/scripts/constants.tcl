@@ -85,6 +85,18 @@ proc fixed_level {expression levels} {
   return [lindex [dict keys $seen] 0]
 }
 
+# The given objects once each, in the order first given. A handle's text is
+# its address, so sorting handles (lsort -unique) would order the removals
+# below by where the objects happen to lie in memory, and two runs of one
+# netlist would number their new objects differently.
+proc unique_objects {objects} {
+  set seen [dict create]
+  foreach object $objects {
+    dict set seen $object 1
+  }
+  return [dict keys $seen]
+}
+
 set constant_nets [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -154,7 +166,7 @@ while {$changed} {
 
     # Inputs that nothing reads any more: a tie goes with its net, and other
     # drivers are counted
-    foreach net [lsort -unique $input_nets] {
+    foreach net [unique_objects $input_nets] {
       set readers [llength [$net getBTerms]]
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -218,7 +230,7 @@ while {$changed} {
     if {$output_net ne "NULL"} {
       odb::dbNet_destroy $output_net
     }
-    foreach net [lsort -unique $input_nets] {
+    foreach net [unique_objects $input_nets] {
       if {![dict exists $constant_nets [$net getName]]} {
         continue
       }

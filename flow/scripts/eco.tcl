@@ -1,19 +1,21 @@
 # ECO on the routed database
 #
 # Sourced by the fill step (PRE_FILLCELL_TCL), on the routed database before
-# any filler is placed. It mends what detailed routing left:
-#   - the violations in the router's last report: the signal nets named there
-#     lose their wires;
-#   - setup and hold misses at either corner, from parasitics extracted out of
-#     the routed wires: timing repair at the flow's margins, in which only new
-#     and resized cells move, and the nets whose pins changed lose their wires;
-#   - slew misses on extracted parasitics: the loads over the limit move to a
-#     new buffer placed among them.
-# One detailed route then routes every net without wires, and the router's
-# report and the extracted slack are read again. With nothing to mend, the
-# database goes through unchanged. The figures go to the ECO report
-# (5_eco.txt); violations or misses that remain stand there and fail the
-# sign-off checks that judge them, not this step.
+# any filler is placed. Each round reads what detailed routing left and the
+# timing and electrical figures on parasitics extracted from the routed wires,
+# then mends:
+#   - router violations: the signal nets named lose their wires;
+#   - setup or hold slack under its floor at either corner: timing repair to
+#     the flow's margins;
+#   - slew on a load pin, or capacitance on a driver, over the repair target
+#     (a share of the Liberty limit under it): the net's driver takes the
+#     next drive strength of its family, and a driver without one hands the
+#     loads to a new buffer placed among them.
+# Only new and resized cells move, the changed nets are routed again, and the
+# next round extracts again. With nothing to mend, the database goes through
+# unchanged. The stage fails, naming what is left, when after the last round a
+# router violation, a slack under its floor, or a pin over the repair target
+# remains. The figures go to the ECO report (5_eco.txt).
 
 set ::pwg_eco_report [file join $::env(REPORTS_DIR) 5_eco.txt]
 set ::pwg_eco_lines {}
@@ -89,40 +91,107 @@ proc pwg_eco_slack {} {
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 }
 
-# Load pins of signal nets over their slew limit at any corner, by net. The flow's
-# estimates read the resistance of vias too low, so long nets with many loads
-# can pass every repair before routing and still miss the limit once
-# extracted.
-proc pwg_eco_slew_misses {} {
+# Pins over the repair target, a share of their limit, from the checks that
+# report_check_types lists worst first. Slew counts at the load pins of
+# signal nets, capacitance at their drivers; clock nets are the tree's. The
+# result maps each net to the pins over, and ::pwg_eco_worst_<kind> keeps the
+# worst pin as a share of its limit. The flow's estimates read the resistance
+# of vias too low, so a long net with many loads can pass every repair before
+# routing and still be over once extracted (record "Parasitic estimates
+# against extraction").
+proc pwg_eco_over {kind share} {
+  set check [dict get {slew -max_slew capacitance -max_capacitance} $kind]
   sta::redirect_string_begin
-  report_check_types -max_slew -violators -digits 4
+  report_check_types $check -max_count 20000 -digits 4
   set text [sta::redirect_string_end]
-  set misses [dict create]
-  set ::pwg_eco_slew_others 0
+  set over [dict create]
+  set worst [list 0.0 "none"]
+  set read 0
   foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((MET|VIOLATED)\)$} $line -> name limit value]} {
       continue
     }
+    incr read
+    if {$limit <= 0} {
+      error "ECO: $kind limit $limit on $name"
+    }
+    set ratio [expr {$value / $limit}]
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
-      error "ECO: the slew report's pin $name matches [llength $pin] pins"
-    }
-    if {[get_property $pin direction] ne "input"} {
-      incr ::pwg_eco_slew_others
-      continue
+      error "ECO: the $kind report's pin $name matches [llength $pin] pins"
     }
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
-    if {[$net getSigType] eq "CLOCK"} {
-      incr ::pwg_eco_slew_others
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
       continue
     }
-    set key [$net getName]
-    if {![dict exists $misses $key] || $iterm ni [dict get $misses $key]} {
-      dict lappend misses $key $iterm
+    set direction [get_property $pin direction]
+    if {($kind eq "slew" && $direction ne "input") || ($kind eq "capacitance" && $direction ne "output")} {
+      continue
+    }
+    if {$ratio > [lindex $worst 0]} {
+      set worst [list $ratio $name]
+    }
+    if {$ratio > $share} {
+      dict lappend over [$net getName] $iterm
     }
   }
-  return $misses
+  if {$read == 0} {
+    error "ECO: no line of the $kind report was read"
+  }
+  set ::pwg_eco_worst_$kind $worst
+  return $over
+}
+
+# Next drive strength of a cell's family and threshold flavour, or "" when
+# there is none. ASAP7 names a cell <function>x<strength><variant>_ASAP7_75t_<flavour>;
+# the candidate keeps the pins and avoids the flow's don't-use patterns.
+proc pwg_eco_stronger {master} {
+  set name [$master getName]
+  if {![regexp {^(.+?)x([0-9]+)(p[0-9]+)?([A-Za-z]*)_ASAP7_75t_([A-Z]+)$} $name -> function whole fraction variant flavour]} {
+    return ""
+  }
+  set strength [expr {$whole + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]")}]
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set best ""
+  set best_strength 0
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      set other [$candidate getName]
+      if {![regexp {^(.+?)x([0-9]+)(p[0-9]+)?([A-Za-z]*)_ASAP7_75t_([A-Z]+)$} $other -> f w p v t]
+          || $f ne $function || $t ne $flavour} {
+        continue
+      }
+      set s [expr {$w + ($p eq "" ? 0 : "0.[string range $p 1 end]")}]
+      if {$s <= $strength || ($best ne "" && $s >= $best_strength)} {
+        continue
+      }
+      if {[lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} {
+        continue
+      }
+      set banned 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $other]} {
+          set banned 1
+        }
+      }
+      if {!$banned} {
+        set best $candidate
+        set best_strength $s
+      }
+    }
+  }
+  return $best
+}
+
+# The driver of a net, or "" when a port or nothing drives it
+proc pwg_eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
 }
 
 # A buffer for the given loads of a net, at their centre
@@ -172,37 +241,71 @@ proc pwg_eco_net_pins {net} {
   return [lsort $pins]
 }
 
-proc pwg_eco {} {
-  set block [ord::get_db_block]
-  set_propagated_clock [all_clocks]
-  foreach {name variable} {setup_margin PWG_ECO_SETUP_MARGIN hold_margin PWG_ECO_HOLD_MARGIN} {
-    if {![info exists ::env($variable)] || ![string is double -strict $::env($variable)]} {
-      error "ECO: $variable is not set to a number"
-    }
-    set $name $::env($variable)
+# A setting of the stage, as a number
+proc pwg_eco_setting {variable} {
+  if {![info exists ::env($variable)] || ![string is double -strict $::env($variable)]} {
+    error "ECO: $variable is not set to a number"
   }
+  return $::env($variable)
+}
 
-  # What detailed routing left
-  lassign [pwg_eco_violations [file join $::env(REPORTS_DIR) 5_route_drc.rpt]] \
-    violations drc_nets supply_only
-  pwg_eco_say "router violations before the ECO: $violations, on [llength $drc_nets] signal nets ($supply_only between supply nets only)"
-  pwg_eco_extract before
+# Figures of the routed database on extracted parasitics. Returns a dict of
+# the router's violations and their nets, the slack and the pins over the
+# repair target, and says each figure in the report.
+proc pwg_eco_measure {tag file_tag drc_report share} {
+  lassign [pwg_eco_violations $drc_report] violations drc_nets supply_only
+  pwg_eco_say "router violations $tag: $violations, on [llength $drc_nets] signal nets ($supply_only between supply nets only)"
+  pwg_eco_extract $file_tag
   lassign [pwg_eco_slack] setup hold setup_fails hold_fails
-  pwg_eco_say [format "extracted slack before the ECO: setup %.1f ps (%d endpoints failing), hold %.1f ps (%d failing)" \
+  pwg_eco_say [format "extracted slack $tag: setup %.1f ps (%d endpoints failing), hold %.1f ps (%d failing)" \
     $setup $setup_fails $hold $hold_fails]
-  set slew_misses [pwg_eco_slew_misses]
-  set slew_pins 0
-  dict for {name iterms} $slew_misses {
-    incr slew_pins [llength $iterms]
+  set figures [dict create violations $violations drc_nets $drc_nets setup $setup hold $hold]
+  foreach kind {slew capacitance} {
+    set over [pwg_eco_over $kind $share]
+    set pins 0
+    dict for {name iterms} $over {
+      incr pins [llength $iterms]
+    }
+    lassign [set ::pwg_eco_worst_$kind] ratio worst
+    pwg_eco_say [format "extracted $kind $tag: %d pins over %.0f%% of their limit, on %d nets; worst %s at %.1f%%" \
+      $pins [expr {100 * $share}] [dict size $over] $worst [expr {100 * $ratio}]]
+    dict set figures $kind $over
   }
-  pwg_eco_say "extracted slew before the ECO: $slew_pins load pins over the limit, on [dict size $slew_misses] nets, and $::pwg_eco_slew_others other pins"
-  set repair [expr {$setup < 0 || $hold < 0 || $slew_pins > 0}]
-  if {!$repair && [llength $drc_nets] == 0} {
-    pwg_eco_say "nothing to mend: the database goes through unchanged"
-    return
-  }
+  return $figures
+}
 
-  # Timing repair, at the flow's margins
+# What a round has to mend; empty when nothing
+proc pwg_eco_work {figures setup_floor hold_floor} {
+  set work {}
+  if {[llength [dict get $figures drc_nets]]} {
+    lappend work "[dict get $figures violations] router violations on [llength [dict get $figures drc_nets]] signal nets"
+  }
+  if {[dict get $figures setup] < $setup_floor} {
+    lappend work [format "setup slack %.1f ps under the floor of %s ps" [dict get $figures setup] $setup_floor]
+  }
+  if {[dict get $figures hold] < $hold_floor} {
+    lappend work [format "hold slack %.1f ps under the floor of %s ps" [dict get $figures hold] $hold_floor]
+  }
+  foreach kind {slew capacitance} {
+    dict for {name iterms} [dict get $figures $kind] {
+      lappend work "$kind over the target on net $name at [join [lmap iterm [lrange $iterms 0 3] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+      }] {, }][expr {[llength $iterms] > 4 ? " and [expr {[llength $iterms] - 4}] more" : ""}]"
+    }
+  }
+  return $work
+}
+
+# One round of repair on the figures given, then one detailed route of every
+# net that lost its wires
+proc pwg_eco_round {round figures setup_floor hold_floor setup_margin hold_margin drc_report} {
+  set block [ord::get_db_block]
+  set drc_nets [dict get $figures drc_nets]
+  set setup [dict get $figures setup]
+  set hold [dict get $figures hold]
+  set electrical [expr {[dict size [dict get $figures slew]] + [dict size [dict get $figures capacitance]]}]
+  set repair [expr {$setup < $setup_floor || $hold < $hold_floor || $electrical > 0}]
+
   set touched {}
   if {$repair} {
     set before_masters {}
@@ -223,19 +326,50 @@ proc pwg_eco {} {
     global_route -start_incremental
     # Buffer removal and pin swaps would rewire existing cells unseen by the
     # placement below; new buffers and resized cells are enough for an ECO.
-    if {$setup < 0} {
+    if {$setup < $setup_floor} {
       repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap
     }
-    if {$hold < 0} {
+    if {$hold < $hold_floor} {
       repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap
     }
-    set ::pwg_eco_buffers 0
-    set slew_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-    dict for {name iterms} $slew_misses {
-      pwg_eco_split_loads $name $iterms $slew_buffer
+    # Slew and capacitance: a stronger driver, or a buffer for the loads
+    set upsized 0
+    set buffers 0
+    set nets [dict create]
+    foreach kind {slew capacitance} {
+      dict for {name iterms} [dict get $figures $kind] {
+        if {$kind eq "slew"} {
+          dict lappend nets $name {*}$iterms
+        } elseif {![dict exists $nets $name]} {
+          dict set nets $name {}
+        }
+      }
     }
-    if {$::pwg_eco_buffers} {
-      pwg_eco_say "slew repair: $::pwg_eco_buffers buffers for the loads over the limit"
+    set slew_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+    dict for {name loads} $nets {
+      set net [$block findNet $name]
+      set driver [pwg_eco_driver $net]
+      set stronger ""
+      if {$driver ne ""} {
+        set stronger [pwg_eco_stronger [[$driver getInst] getMaster]]
+      }
+      if {$stronger ne ""} {
+        [$driver getInst] swapMaster $stronger
+        incr upsized
+        continue
+      }
+      if {![llength $loads]} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+          }
+        }
+      }
+      pwg_eco_split_loads $name $loads $slew_buffer
+      incr buffers
+    }
+    if {$upsized || $buffers} {
+      pwg_eco_say "round $round, slew and capacitance: $upsized drivers upsized, $buffers buffers for loads"
     }
     # Only new and resized cells move
     set locked {}
@@ -254,6 +388,7 @@ proc pwg_eco {} {
     }
     set new_cells 0
     set resized 0
+    set changed [dict create]
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {![dict exists $before_masters $name]} {
@@ -266,24 +401,22 @@ proc pwg_eco {} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
-          set changed([$net getName]) $net
+          dict set changed [$net getName] $net
         }
       }
     }
     foreach net [$block getNets] {
       set name [$net getName]
-      if {[$net isSpecial] || [info exists changed($name)]} {
+      if {[$net isSpecial] || [dict exists $changed $name]} {
         continue
       }
       if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [pwg_eco_net_pins $net]} {
-        set changed($name) $net
+        dict set changed $name $net
       }
     }
-    foreach name [array names changed] {
-      lappend touched $changed($name)
-    }
+    set touched [dict values $changed]
     check_placement
-    pwg_eco_say "timing repair: $new_cells new cells, $resized resized, [llength $touched] nets changed"
+    pwg_eco_say "round $round, repair: $new_cells new cells, $resized resized, [llength $touched] nets changed"
   }
 
   # Every net to route again loses its wires
@@ -299,28 +432,60 @@ proc pwg_eco {} {
       incr destroyed
     }
   }
-  pwg_eco_say "nets whose wires were removed: $destroyed ($unguided of the nets to route had no route guide before the incremental global route)"
+  pwg_eco_say "round $round, nets whose wires were removed: $destroyed ($unguided of the nets to route had no route guide before the incremental global route)"
   if {$repair} {
     global_route -end_incremental
   }
-
-  set report [file join $::env(REPORTS_DIR) 5_eco_drc.rpt]
-  detailed_route {*}[pwg_eco_router_args $report]
-  lassign [pwg_eco_violations $report] violations drc_nets supply_only
-  pwg_eco_say "router violations after the ECO: $violations, on [llength $drc_nets] signal nets ($supply_only between supply nets only)"
+  if {[llength $touched] + [llength $drc_nets] == 0} {
+    return 0
+  }
+  detailed_route {*}[pwg_eco_router_args $drc_report]
   if {![design_is_routed]} {
-    error "ECO: nets are left unrouted"
+    error "ECO: nets are left unrouted after round $round"
   }
-  pwg_eco_extract after
-  lassign [pwg_eco_slack] setup hold setup_fails hold_fails
-  pwg_eco_say [format "extracted slack after the ECO: setup %.1f ps (%d endpoints failing), hold %.1f ps (%d failing)" \
-    $setup $setup_fails $hold $hold_fails]
-  set slew_misses [pwg_eco_slew_misses]
-  set slew_pins 0
-  dict for {name iterms} $slew_misses {
-    incr slew_pins [llength $iterms]
+  return [expr {[llength $touched] + [llength $drc_nets]}]
+}
+
+proc pwg_eco {} {
+  set_propagated_clock [all_clocks]
+  set setup_margin [pwg_eco_setting PWG_ECO_SETUP_MARGIN]
+  set hold_margin [pwg_eco_setting PWG_ECO_HOLD_MARGIN]
+  set setup_floor [pwg_eco_setting PWG_ECO_SETUP_FLOOR]
+  set hold_floor [pwg_eco_setting PWG_ECO_HOLD_FLOOR]
+  set share [expr {1.0 - [pwg_eco_setting PWG_ECO_ELECTRICAL_MARGIN] / 100.0}]
+  set rounds [pwg_eco_setting PWG_ECO_ROUNDS]
+  pwg_eco_say [format "targets: setup and hold slack of at least %s and %s ps, slew and capacitance at most %.0f%% of their limit; at most %d rounds" \
+    $setup_floor $hold_floor [expr {100 * $share}] $rounds]
+  set ::pwg_eco_buffers 0
+
+  set drc_report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+  set figures [pwg_eco_measure "before the ECO" before $drc_report $share]
+  set work [pwg_eco_work $figures $setup_floor $hold_floor]
+  set round 0
+  while {[llength $work] && $round < $rounds} {
+    incr round
+    set drc_report [file join $::env(REPORTS_DIR) 5_eco_drc_$round.rpt]
+    set changes [pwg_eco_round $round $figures $setup_floor $hold_floor $setup_margin $hold_margin $drc_report]
+    if {$changes == 0} {
+      pwg_eco_say "round $round changed no cell and no net, so no further round can mend more"
+      break
+    }
+    set figures [pwg_eco_measure "after round $round" round$round $drc_report $share]
+    set work [pwg_eco_work $figures $setup_floor $hold_floor]
   }
-  pwg_eco_say "extracted slew after the ECO: $slew_pins load pins over the limit, on [dict size $slew_misses] nets, and $::pwg_eco_slew_others other pins"
+  if {$round == 0 && ![llength $work]} {
+    pwg_eco_say "nothing to mend: the database goes through unchanged"
+    pwg_eco_say "ECO PASS after 0 rounds"
+    return
+  }
+  if {[llength $work]} {
+    foreach line $work {
+      pwg_eco_say "left after $round rounds: $line"
+    }
+    pwg_eco_say "ECO FAIL"
+    error "ECO: [llength $work] items left after $round rounds, listed in $::pwg_eco_report"
+  }
+  pwg_eco_say "ECO PASS after $round rounds"
 }
 
 pwg_eco

@@ -360,7 +360,9 @@ while {[llength $pending]} {
     }
   }
 }
-foreach net [lsort -unique $emptied] {
+# Each removed buffer's output net, once, in the order of the walk. Sorting
+# the handles would order them by address, which differs from run to run.
+foreach net $emptied {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
   }
