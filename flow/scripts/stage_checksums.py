@@ -24,6 +24,7 @@ cannot be read.
 import hashlib
 import re
 import struct
+import subprocess
 import sys
 from pathlib import Path
 
@@ -123,7 +124,13 @@ DIGESTS = {None: digest_plain, "verilog": digest_verilog, "spef": digest_spef, "
 
 def write(build, table):
     build = Path(build)
+    try:
+        commit = subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=12"],
+                                capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        commit = "unknown"
     lines = ["# Stage output checksums of the pwg flow, written by flow/scripts/stage_checksums.py",
+             f"# checkout at {commit} when written",
              "# stage file sha256"]
     missing = []
     for stage in STAGES:

@@ -1,0 +1,141 @@
+Repeatability of the flow
+=========================
+
+A clean rebuild of release 1.0 (a fresh clone of main at 5293076, every flow
+input as at f818b64, ``make signoff JOBS=12`` from an empty build folder on
+another machine of the same kind) ended ``SIGNOFF FAIL pwg: 26 passed;
+failed: electrical, record`` (the README gives its figures). This record finds
+where two builds of one commit part, and why.
+
+Two builds of one commit
+------------------------
+
+Two builds of 5293076 ran side by side on one machine at the pinned 12
+threads, each pinned to seven cores: one in the main checkout, one in a
+second clone at another path, each with a build folder of its own. Their
+outputs were compared with the sixth route's build folder (flow at 7a15f87,
+the same flow inputs), stage by stage, with ``flow/scripts/stage_checksums.py``
+and with each database written out as DEF and Verilog.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Main checkout
+     - Second clone
+     - Sixth route
+   * - ``1_2_yosys.v``
+     - b3686116b743
+     - 1976dea83894
+     - b3686116b743
+   * - ``1_2_yosys.v`` without source locations
+     - ebc157c9501b
+     - ebc157c9501b
+     - ebc157c9501b
+   * - ``1_synth.odb``
+     - 92a8cb56496e
+     - 92a8cb56496e
+     - 92a8cb56496e
+   * - ``2_1_floorplan.odb``
+     - ffcf30bc0b6d
+     - 645f7685f415
+     - ebe0f582890c
+   * - ``2_1_floorplan.odb`` written as DEF
+     - 94ddbfc34620
+     - 94ddbfc34620
+     - 94ddbfc34620
+   * - ``2_floorplan.odb`` written as DEF
+     - cb604bf5d8be
+     - cb604bf5d8be
+     - cb604bf5d8be
+   * - first residual of initial placement
+     - 0.00381181
+     - 0.00344047
+     - 0.00350129
+
+Synthesis repeats. Its netlist differs only in the source locations, which
+hold the checkout's path (``(* src = "../../../work/main/rtl/pwg.sv:1.8" *)``);
+the rebuild's netlist checksum (4a304a1a299ccc7c) differs for that reason
+alone as far as this comparison can tell, since its netlist was not at hand.
+The stage checksums leave the source locations out.
+
+The floorplan's databases differ in every run, while their DEF is the same.
+The hierarchical Verilog written from them differs only in the order of
+declarations (the three files agree once their lines are sorted). The
+difference is in the order of objects inside the database, which the flat
+DEF does not show. Global placement then starts from the same cells at the
+same places (the same first HPWL, 518,580,116) and its first conjugate-gradient
+step already differs, so every later stage differs too. The two builds were
+stopped during global placement.
+
+Cause
+-----
+
+Two of the flow's own hooks sorted database handles. A handle's text is the
+object's address (for example ``_00fb441da5550000_p_odb__dbNet``), so
+``lsort -unique`` on a list of handles orders the objects by where they lie
+in memory, which address-space randomization changes from run to run:
+
+- ``flow/scripts/constants.tcl`` (floorplan) removed the inputs of each
+  replaced constant gate, and the tie cells and nets left without a reader,
+  in that order;
+- ``flow/scripts/scan_stitch.tcl`` (placement) removed the nets emptied by
+  taking out the scan-enable buffers of global placement in that order.
+
+The order of removal decides which freed entries the database reuses for the
+objects made next, and so the order of objects that every later step walks.
+Both now keep the order in which the objects were found.
+
+The floorplan step was run twice from the sixth route's ``1_synth.odb``
+with the database written after each hook, before and after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database written
+     - Before, run 1
+     - Before, run 2
+     - After, run 1
+     - After, run 2
+   * - on loading
+     - 92a8cb56496e
+     - 92a8cb56496e
+     - 92a8cb56496e
+     - 92a8cb56496e
+   * - after ``constants.tcl``
+     - bdd5000d02c0
+     - b2d4874ca5bc
+     - 4530c6869484
+     - 4530c6869484
+   * - before ``scan_swap.tcl``
+     - 190596fcef9a
+     - e95d8f440604
+     - cb387d67ad98
+     - cb387d67ad98
+   * - ``2_1_floorplan.odb``
+     - 291ceed8fb27
+     - 7875a772cf69
+     - a653d2343e08
+     - a653d2343e08
+
+Tools
+-----
+
+Initial placement alone (``global_placement -skip_nesterov_place``, the
+flow's density and padding), run from one placed-pins database twice at each
+setting, repeated exactly at 12 threads, at 1 thread, and at 12 threads with
+address-space randomization off (``setarch -R``). The runs at 1 and 12
+threads differ from each other, so the thread count stays pinned in
+``flow/Makefile.flow`` and is part of every stage's content stamp.
+
+Not shown here: whether the timing-driven global placement, the clock tree,
+global and detailed routing and the ECO repeat exactly on equal inputs. The
+two clean builds of the next section answer that.
+
+Clean builds at 18bd43c
+-----------------------
+
+Two builds of 18bd43c, which holds both changes, were started from empty
+build folders: the main checkout's ``make signoff SIGNOFF_ARGS=--record`` and
+a second clone's ``make grt``. Their stage checksums are compared here when
+they end.
