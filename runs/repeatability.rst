@@ -139,3 +139,39 @@ Two builds of 18bd43c, which holds both changes, were started from empty
 build folders: the main checkout's ``make signoff SIGNOFF_ARGS=--record`` and
 a second clone's ``make grt``. Their stage checksums are compared here when
 they end.
+
+Checks seen to fail
+-------------------
+
+The ECO stage's failure condition was run on the sixth route's routed
+database before its ECO (``5_2_route.odb``, with the router's report), with
+the stage's settings but ``PWG_ECO_ROUNDS=0``, so that it measured and
+judged without mending. The fill step stopped with exit status 1 and
+``Error: fillcell.tcl, 16 ECO: 4 items left after 0 rounds``, and the report
+read::
+
+    targets: setup and hold slack of at least 5 and 5 ps, slew and capacitance at most 95% of their limit; at most 0 rounds
+    router violations before the ECO: 1, on 1 signal nets (0 between supply nets only)
+    extracted slack before the ECO: setup 19.9 ps (0 endpoints failing), hold 1.7 ps (0 failing)
+    extracted slew before the ECO: 50 pins over 95% of their limit, on 2 nets; worst u_qr/_13987_/A at 109.4%
+    extracted capacitance before the ECO: 0 pins over 95% of their limit, on 0 nets; worst u_iterate/_17731_/Y at 91.5%
+    left after 0 rounds: 1 router violations on 1 signal nets
+    left after 0 rounds: hold slack 1.7 ps under the floor of 5 ps
+    left after 0 rounds: slew over the target on net u_qr/net15468 at u_qr/_13987_/A, ... and 38 more
+    left after 0 rounds: slew over the target on net bc_valid at gen_lane\[0\].u_lane/u_op_gate/u_icg/ENA, ... and 4 more
+    ECO FAIL
+
+``u_qr/_13987_/A`` is over the limit itself, at 109.4% of 320 ps. The same
+run on the sixth route's database after its ECO (``5_route.odb``) failed on
+the hold floor (+2.5 ps) and on ``bc_valid``, whose worst pin is the 0.3165 ns
+of the release, 98.9% of the limit.
+
+The checksum comparison was run on the sixth route's build folder against a
+copy in which one bit of ``3_place.odb`` was flipped. It exited with status 1
+and named the file::
+
+    DIFFERS  place      3_place.odb                d3813657f9e4f7d8 7796fd26fad4516a
+    FAIL 1 of 41 stamps and stage outputs differ or are missing; first in flow order: place 3_place.odb
+
+and the folder against itself passed (``PASS all 41 stamps and stage outputs
+agree``, exit status 0).
