@@ -311,3 +311,23 @@ means the stage did not produce the figure.
      - 0
      - 15,382
      - `Release 1.0 <release_1_0.rst>`_
+   * - Clean rebuild of release 1.0, on another machine of the same kind
+     - 5293076 (flow inputs as at f818b64), one clean ``make signoff``
+     - GDS and sign-off, SIGNOFF FAIL (electrical, record)
+     - +28.8 (ECO, extracted)
+     - not known
+     - +3.3 (ECO, extracted, FF)
+     - not known
+     - 0 from the router
+     - not known
+     - README, `Repeatability of the flow <repeatability.rst>`_
+   * - Two builds of 5293076 side by side
+     - 5293076, ``make cts`` in two checkouts
+     - stopped in global placement, once the databases were seen to differ from the floorplan on
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Repeatability of the flow <repeatability.rst>`_

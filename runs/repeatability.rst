@@ -135,10 +135,65 @@ two clean builds of the next section answer that.
 Clean builds at 18bd43c
 -----------------------
 
-Two builds of 18bd43c, which holds both changes, were started from empty
-build folders: the main checkout's ``make signoff SIGNOFF_ARGS=--record`` and
-a second clone's ``make grt``. Their stage checksums are compared here when
-they end.
+Two builds of 18bd43c, which holds both changes, ran side by side from empty
+build folders at the pinned 12 threads: the main checkout's
+``make signoff SIGNOFF_ARGS=--record`` (the seventh route) and a second
+clone's ``make grt``, each in a checkout and build folder at a path of its
+own. Every output through the clock tree is byte-identical:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Main checkout
+     - Second clone
+   * - ``1_synth.odb``
+     - 92a8cb56496e
+     - 92a8cb56496e
+   * - ``2_1_floorplan.odb``
+     - a653d2343e08
+     - a653d2343e08
+   * - ``2_floorplan.odb``
+     - ce7ac9d2355f
+     - ce7ac9d2355f
+   * - ``3_3_place_gp.odb``
+     - 57c0600e6f08
+     - 57c0600e6f08
+   * - ``scan_chains.txt``
+     - 8d363ab2b55f
+     - 8d363ab2b55f
+   * - ``3_4_place_resized.odb``
+     - 4859e3a90a59
+     - 4859e3a90a59
+   * - ``3_place.odb``
+     - c5effe9ec1da
+     - c5effe9ec1da
+   * - ``4_1_cts.odb``
+     - c91bc00c4a05
+     - c91bc00c4a05
+   * - ``route.guide``
+     - b096500ea20d
+     - b096500ea20d
+   * - ``5_1_grt.odb``
+     - c5b74da50eb9
+     - 6fcc699ce1c7
+   * - ``5_1_grt.odb`` written as DEF
+     - 75326694a8a8
+     - 75326694a8a8
+
+Global routing's database is the one output that differs. Its logs agree
+line for line apart from run times, and the route guides, the DEF, the
+Verilog and every pin's preferred access points (387,140, read one by one
+through the database) are the same, in the same order. The two files agree
+up to byte 59,010,745 of about 116.7 MB and differ in length by 68 bytes.
+The global-route step runs the detailed router's pin access in 12 threads
+before routing (``pin_access``, 10 minutes here) and keeps its results in
+the database; the part that differs is that tool's stored data, in an order
+that the threads decide, not anything our hooks write. Whether the detailed
+router's result depends on it is not shown yet: the second clone stopped at
+global routing, because the detailed router needs about 39 GB and the
+machine has 47 GB, so two cannot run at once. A second clean build compared
+through ``make compare-checksums`` answers it.
 
 Checks seen to fail
 -------------------

@@ -105,6 +105,7 @@ proc pwg_eco_over {kind share} {
   report_check_types $check -max_count 20000 -digits 4
   set text [sta::redirect_string_end]
   set over [dict create]
+  set ratios [dict create]
   set worst [list 0.0 "none"]
   set read 0
   foreach line [split $text "\n"] {
@@ -134,12 +135,16 @@ proc pwg_eco_over {kind share} {
     }
     if {$ratio > $share} {
       dict lappend over [$net getName] $iterm
+      if {![dict exists $ratios [$net getName]] || $ratio > [dict get $ratios [$net getName]]} {
+        dict set ratios [$net getName] $ratio
+      }
     }
   }
   if {$read == 0} {
     error "ECO: no line of the $kind report was read"
   }
   set ::pwg_eco_worst_$kind $worst
+  set ::pwg_eco_ratios_$kind $ratios
   return $over
 }
 
@@ -270,6 +275,7 @@ proc pwg_eco_measure {tag file_tag drc_report share} {
     pwg_eco_say [format "extracted $kind $tag: %d pins over %.0f%% of their limit, on %d nets; worst %s at %.1f%%" \
       $pins [expr {100 * $share}] [dict size $over] $worst [expr {100 * $ratio}]]
     dict set figures $kind $over
+    dict set figures ${kind}_ratios [set ::pwg_eco_ratios_$kind]
   }
   return $figures
 }
@@ -349,12 +355,30 @@ proc pwg_eco_round {round figures setup_floor hold_floor setup_margin hold_margi
     dict for {name loads} $nets {
       set net [$block findNet $name]
       set driver [pwg_eco_driver $net]
+      set ratio 0.0
+      foreach kind {slew capacitance} {
+        if {[dict exists $figures ${kind}_ratios $name]} {
+          set ratio [expr {max($ratio, [dict get $figures ${kind}_ratios $name])}]
+        }
+      }
       set stronger ""
       if {$driver ne ""} {
         set stronger [pwg_eco_stronger [[$driver getInst] getMaster]]
+        # A pin over the limit itself takes two steps: on the sixth route's
+        # routed database one step took a net from 109.4% of the limit only
+        # to 99.0%, and cost a further round.
+        if {$stronger ne "" && $ratio > 1.0} {
+          set next [pwg_eco_stronger $stronger]
+          if {$next ne ""} {
+            set stronger $next
+          }
+        }
       }
       if {$stronger ne ""} {
-        [$driver getInst] swapMaster $stronger
+        set inst [$driver getInst]
+        pwg_eco_say [format "round %d: %s upsized from %s to %s for net %s (worst pin at %.1f%% of its limit)" \
+          $round [$inst getName] [[$inst getMaster] getName] [$stronger getName] $name [expr {100 * $ratio}]]
+        $inst swapMaster $stronger
         incr upsized
         continue
       }
@@ -366,6 +390,8 @@ proc pwg_eco_round {round figures setup_floor hold_floor setup_margin hold_margi
         }
       }
       pwg_eco_split_loads $name $loads $slew_buffer
+      pwg_eco_say [format "round %d: eco_slew_buffer_%d takes %d loads of net %s (worst pin at %.1f%% of its limit)" \
+        $round $::pwg_eco_buffers [llength $loads] $name [expr {100 * $ratio}]]
       incr buffers
     }
     if {$upsized || $buffers} {
