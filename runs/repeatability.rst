@@ -239,13 +239,13 @@ threads, with the flow's settings. Before it: one router violation, setup
 +19.9 ps, hold +1.7 ps, and 50 load pins over 95% of the slew limit on two
 nets, the worst at 109.4%. Round 1 upsized both drivers by one step,
 repaired hold at the 12 ps margin (144 new cells), and routed the changed
-nets again in 46 minutes. After it: no router violation, setup +19.2 ps,
+nets again in 43 minutes (pin access 8, routing 35). After it: no router violation, setup +19.2 ps,
 hold +10.0 ps, capacitance at most 91.5%, and one net still over 95%, at
 99.0%: ``u_qr/net15468``, whose driver one step had not made strong enough.
 Round 2 upsized that driver again; its detailed route was stopped by the
-kernel's out-of-memory killer at 20% of the first iteration, when the
-seventh route's detailed router started beside it (47 GB in all), so round
-2 has no figures.
+kernel's out-of-memory killer in its second iteration, when the seventh
+route's detailed router started beside it (47 GB in all), so round 2 has no
+figures.
 
 The stage now takes two steps for a net with a pin over the limit itself. A
 run of the stage with the router stubbed out (to check the decisions only)
