@@ -331,3 +331,23 @@ means the stage did not produce the figure.
      - -
      - -
      - `Repeatability of the flow <repeatability.rst>`_
+   * - Two builds of 18bd43c side by side
+     - 18bd43c, ``make grt`` in a second clone beside the seventh route
+     - global route; byte-identical to the seventh route through the clock tree and the route guides
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - `Repeatability of the flow <repeatability.rst>`_
+   * - Seventh route
+     - 18bd43c, with the ECO stage's input as at 29ded11; one clean ``make signoff``
+     - GDS, views and SIGNOFF PASS, every project check passing
+     - +30.5 (sign-off)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 0
+     - 2 from the router, 0 after the ECO
+     - 15,413
+     - `Seventh route <route_seventh.rst>`_, `Worst paths of the seventh route's sign-off run <paths_seventh.rst>`_

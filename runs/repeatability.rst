@@ -195,6 +195,15 @@ global routing, because the detailed router needs about 39 GB and the
 machine has 47 GB, so two cannot run at once. A second clean build compared
 through ``make compare-checksums`` answers it.
 
+The main checkout's build, the seventh route, ended ``SIGNOFF PASS`` with
+every project check passing, and its stage checksums are
+``runs/checksums.txt`` (run record "Seventh route"). Its ECO stage ran with
+``flow/scripts/eco.tcl`` as at 29ded11, committed before that stage began;
+no other stage input changed. Once it had finished, the second clone's
+detailed route was started on its own global-route database, at a lower
+priority on five cores, to see whether the pin-access difference reaches
+the routed database.
+
 Checks seen to fail
 -------------------
 

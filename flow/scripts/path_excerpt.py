@@ -23,15 +23,16 @@ def paths(report):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: path_excerpt.py SIGNOFF_RUN_FOLDER")
+    if len(sys.argv) not in (2, 3):
+        sys.exit("usage: path_excerpt.py SIGNOFF_RUN_FOLDER [RUN_NAME]")
     timing = Path(sys.argv[1]) / "timing"
-    title = "Worst paths of the sign-off run"
+    run = sys.argv[2] if len(sys.argv) == 3 else ""
+    title = f"Worst paths of the {run} sign-off run" if run else "Worst paths of the sign-off run"
     print(title)
     print("=" * len(title))
     print()
     print("Written by ``make path-excerpt`` (flow/scripts/path_excerpt.py) from the")
-    print("timing reports of the last sign-off run (times in ns, loads in fF).")
+    print(f"timing reports of {'the ' + run if run else 'the last'} sign-off run (times in ns, loads in fF).")
     print()
     # The shift mode's hold paths are the functional mode's, since both
     # time the scan paths, so only its setup (scan_en) is added.
