@@ -332,8 +332,8 @@ means the stage did not produce the figure.
      - -
      - `Repeatability of the flow <repeatability.rst>`_
    * - Two builds of 18bd43c side by side
-     - 18bd43c, ``make grt`` in a second clone beside the seventh route
-     - global route; byte-identical to the seventh route through the clock tree and the route guides
+     - 18bd43c, ``make grt`` and then ``make route`` in a second clone beside the seventh route
+     - detailed route; byte-identical to the seventh route through detailed routing, except the pin-access data kept in the global-route database
      - -
      - -
      - -

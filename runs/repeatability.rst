@@ -180,6 +180,9 @@ own. Every output through the clock tree is byte-identical:
    * - ``5_1_grt.odb`` written as DEF
      - 75326694a8a8
      - 75326694a8a8
+   * - ``5_2_route.odb``
+     - b5cb344248cd
+     - b5cb344248cd
 
 Global routing's database is the one output that differs. Its logs agree
 line for line apart from run times, and the route guides, the DEF, the
@@ -200,9 +203,15 @@ every project check passing, and its stage checksums are
 ``runs/checksums.txt`` (run record "Seventh route"). Its ECO stage ran with
 ``flow/scripts/eco.tcl`` as at 29ded11, committed before that stage began;
 no other stage input changed. Once it had finished, the second clone's
-detailed route was started on its own global-route database, at a lower
-priority on five cores, to see whether the pin-access difference reaches
-the routed database.
+detailed route was started on its own global-route database (at a lower
+priority on five cores, then on all cores once the seventh route had
+ended; its thread count stayed 12), to see whether the pin-access
+difference reaches the routed database. It does not: the router's
+violation counts agree at every iteration (25,324, 3,297, 2,336, 90, 5, 2,
+2), its report of the two violations left is the same file, and
+``5_2_route.odb`` is byte-identical in both builds (b5cb344248cd, 173,300,557
+bytes). So the two builds agree from synthesis through detailed routing;
+the ECO stage, the finish and the views of the second build have not run.
 
 Checks seen to fail
 -------------------
