@@ -213,6 +213,14 @@ violation counts agree at every iteration (25,324, 3,297, 2,336, 90, 5, 2,
 bytes). So the two builds agree from synthesis through detailed routing;
 the ECO stage, the finish and the views of the second build have not run.
 
+The stage checksums therefore hash global routing's database as the DEF
+that OpenROAD writes from it. With that, ``stage_checksums.py compare`` of
+the seventh route's table against the second build's reads ``same`` for all
+28 stamps and outputs from synthesis through detailed routing, and names
+the ECO stage's outputs, which the second build did not have yet, as
+missing (exit status 1). ``runs/checksums.txt`` was written again from the
+seventh route's build folder with that change; no other row changed.
+
 Checks seen to fail
 -------------------
 

@@ -11,7 +11,11 @@ content. Parts that name
 the checkout or the time of the run are left out of the hash, and only those:
 the source locations that synthesis writes into its netlist, the date line of
 a SPEF, and the modification and access times in a GDS library's and
-structures' headers. A file that an optional step writes only when it has work
+structures' headers. Global routing's database is hashed as the DEF that
+OpenROAD writes from it: the database also keeps the detailed router's pin
+access data in an order that its threads decide, which differs from build
+to build while the design, the route guides and each pin's access points do
+not (run record "Repeatability of the flow"). A file that an optional step writes only when it has work
 (the ECO's extraction after each round of repair) reads "absent" when it is missing.
 
 compare reads two tables and names, per stamp and file, whether they agree. It
@@ -26,6 +30,7 @@ import re
 import struct
 import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 # (stage, folder, file, normalization, required)
@@ -48,7 +53,7 @@ FILES = [
     ("cts", "results", "4_1_cts.odb", None, True),
     ("cts", "results", "4_cts.sdc", None, True),
     ("grt", "results", "route.guide", None, True),
-    ("grt", "results", "5_1_grt.odb", None, True),
+    ("grt", "results", "5_1_grt.odb", "def", True),
     ("route", "results", "5_2_route.odb", None, True),
     ("eco", "results", "5_eco_before.spef", "spef", True),
     ("eco", "results", "5_eco_round1.spef", "spef", False),
@@ -111,6 +116,19 @@ def digest_gds(path):
     return hashlib.sha256(bytes(data[:offset])).hexdigest()
 
 
+def digest_def(path):
+    """The DEF that OpenROAD writes from a database."""
+    with tempfile.TemporaryDirectory() as folder:
+        script = Path(folder) / "write_def.tcl"
+        written = Path(folder) / "database.def"
+        script.write_text(f"read_db {{{path}}}\nwrite_def {{{written}}}\n")
+        run = subprocess.run(["openroad", "-no_splash", "-threads", "1", "-exit", str(script)],
+                             capture_output=True, text=True)
+        if run.returncode != 0 or not written.is_file():
+            raise RuntimeError(f"{path}: OpenROAD did not write its DEF (exit {run.returncode})")
+        return digest_plain(written)
+
+
 def digest_plain(path):
     digest = hashlib.sha256()
     with path.open("rb") as stream:
@@ -119,7 +137,8 @@ def digest_plain(path):
     return digest.hexdigest()
 
 
-DIGESTS = {None: digest_plain, "verilog": digest_verilog, "spef": digest_spef, "gds": digest_gds}
+DIGESTS = {None: digest_plain, "verilog": digest_verilog, "spef": digest_spef, "gds": digest_gds,
+           "def": digest_def}
 
 
 def write(build, table):
