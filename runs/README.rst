@@ -331,9 +331,9 @@ means the stage did not produce the figure.
      - -
      - -
      - `Repeatability of the flow <repeatability.rst>`_
-   * - Two builds of 18bd43c side by side
-     - 18bd43c, ``make grt`` and then ``make route`` in a second clone beside the seventh route
-     - detailed route; byte-identical to the seventh route through detailed routing, except the pin-access data kept in the global-route database
+   * - Second build of the seventh route's flow
+     - 18bd43c for ``make grt`` and ``make route``, fc81944 for ``make eco`` and ``make finish``, in a second clone
+     - GDS; every stage stamp and output the same as the seventh route's (41 of 41 rows), global routing's database compared as its DEF
      - -
      - -
      - -

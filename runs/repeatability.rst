@@ -210,8 +210,7 @@ difference reaches the routed database. It does not: the router's
 violation counts agree at every iteration (25,324, 3,297, 2,336, 90, 5, 2,
 2), its report of the two violations left is the same file, and
 ``5_2_route.odb`` is byte-identical in both builds (b5cb344248cd, 173,300,557
-bytes). So the two builds agree from synthesis through detailed routing;
-the ECO stage, the finish and the views of the second build have not run.
+bytes). So the two builds agree from synthesis through detailed routing.
 
 The stage checksums therefore hash global routing's database as the DEF
 that OpenROAD writes from it. With that, ``stage_checksums.py compare`` of
@@ -220,6 +219,20 @@ the seventh route's table against the second build's reads ``same`` for all
 the ECO stage's outputs, which the second build did not have yet, as
 missing (exit status 1). ``runs/checksums.txt`` was written again from the
 seventh route's build folder with that change; no other row changed.
+
+The second clone then ran ``make eco`` and ``make finish`` (at fc81944, whose
+flow inputs are the seventh route's). Its ECO took the same one round (133
+new cells) and wrote the same report, and ``stage_checksums.py compare
+runs/checksums.txt`` against its table ended::
+
+    PASS all 41 stamps and stage outputs agree
+
+with exit status 0: every stage's stamp and every output from the
+synthesized netlist to the final GDS, DEF, netlist and SPEF are the same in
+both builds. The second build ran stage by stage (``make grt``, ``route``,
+``eco``, ``finish``) rather than as one ``make signoff``, and its views,
+sign-off run and project checks have not run; those read only the final
+database, which is the same file in both.
 
 Checks seen to fail
 -------------------

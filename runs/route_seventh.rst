@@ -186,11 +186,10 @@ Not checked
   antenna rules and no LVS deck, so antennas are not checked and LVS traces
   metal and vias to the cells' pins without extracting devices (0 shorts, 0
   of 112,296 nets open).
-- A second build of the same flow agreed byte for byte through detailed
-  routing, apart from the pin-access data in the global-route database, but
-  its ECO, finish, views and sign-off have not run, so the checksums from
-  the ECO on have nothing to be compared with yet (run record
-  "Repeatability of the flow").
+- A second build of the same flow, made stage by stage, gave the same stage
+  stamps and outputs through the final GDS (41 of 41 rows), but its views,
+  sign-off run and project checks have not run (run record "Repeatability
+  of the flow").
 - The four-state reset simulation leaves out the output bits that are
   unknown after reset by design, as before (``weight_data`` 256,
   ``weight_context`` 6, ``scan_out`` 6).
