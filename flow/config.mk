@@ -115,14 +115,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 export DETAILED_ROUTE_END_ITERATION = 6
 # The ECO on the routed database repairs, on extracted parasitics, slack under
 # 5 ps at either corner and slew or capacitance over 95% of the limit, in up to
-# three rounds, and fails if any remains. The floors cover the difference
-# between two builds of one commit: the worst hold slack at FF was +2.5 ps in
-# one and +3.3 ps in the other.
+# three rounds, and fails if any remains. The floors are a margin for builds
+# that place differently, on another machine or at another thread count. Two
+# such builds of one flow ended 0.8 ps apart in hold at FF.
 export PWG_ECO_SETUP_FLOOR = 5
 export PWG_ECO_HOLD_FLOOR = 5
 export PWG_ECO_ELECTRICAL_MARGIN = 5
 export PWG_ECO_ROUNDS = 3
 
 # Finish
-# Signoff reads M8 and M9 with resistance, the platform without
+# M8 and M9 get resistance for the grid analysis
 export PRE_FINAL_REPORT_TCL = $(PWG_SCRIPTS)/final_layers.tcl

@@ -6,9 +6,8 @@ set db [ord::get_db]
 # Gates of constants
 # Hierarchical synthesis keeps module boundaries, so a constant can reach a
 # gate inside a module whose output it fixes. Such a gate then drives its
-# loads with no timing path through it, and repair never sizes it: one
-# inverter in the iterate file drove 148 loads at 690 ps of slew, and an AND3
-# with a tied-low input 74 loads. Every single-output gate whose Liberty
+# loads with no timing path through it, so repair never sizes it, and a gate
+# of this kind can drive over a hundred loads. Every single-output gate whose Liberty
 # function is constant for all values of its free inputs is replaced by a tie
 # cell of that value, until none is left.
 set tie_masters [dict create 0 [$db findMaster TIELOx1_ASAP7_75t_L] 1 [$db findMaster TIEHIx1_ASAP7_75t_L]]

@@ -1,21 +1,9 @@
-# ECO on the routed database
+# ECO on the routed database, sourced by the fill step before any filler
 #
-# Sourced by the fill step (PRE_FILLCELL_TCL), on the routed database before
-# any filler is placed. Each round reads what detailed routing left and the
-# timing and electrical figures on parasitics extracted from the routed wires,
-# then mends:
-#   - router violations: the signal nets named lose their wires;
-#   - setup or hold slack under its floor at either corner: timing repair to
-#     the flow's margins;
-#   - slew on a load pin, or capacitance on a driver, over the repair target
-#     (a share of the Liberty limit under it): the net's driver takes the
-#     next drive strength of its family, and a driver without one hands the
-#     loads to a new buffer placed among them.
-# Only new and resized cells move, the changed nets are routed again, and the
-# next round extracts again. With nothing to mend, the database goes through
-# unchanged. The stage fails, naming what is left, when after the last round a
-# router violation, a slack under its floor, or a pin over the repair target
-# remains. The figures go to the ECO report (5_eco.txt).
+# Each round mends router violations, slack under its floor and pins over the
+# slew or capacitance target on parasitics extracted from the routed wires,
+# then routes the changed nets again. The stage fails, naming what is left,
+# when anything remains after the last round.
 
 set ::pwg_eco_report [file join $::env(REPORTS_DIR) 5_eco.txt]
 set ::pwg_eco_lines {}
@@ -364,9 +352,8 @@ proc pwg_eco_round {round figures setup_floor hold_floor setup_margin hold_margi
       set stronger ""
       if {$driver ne ""} {
         set stronger [pwg_eco_stronger [[$driver getInst] getMaster]]
-        # A pin over the limit itself takes two steps: on the sixth route's
-        # routed database one step took a net from 109.4% of the limit only
-        # to 99.0%, and cost a further round.
+        # A pin over the limit itself takes two steps, because one step tends
+        # to leave it just over the target and costs a further round.
         if {$stronger ne "" && $ratio > 1.0} {
           set next [pwg_eco_stronger $stronger]
           if {$next ne ""} {

@@ -51,12 +51,11 @@ while {[llength $pending]} {
 puts "Gated clock nets released from the spacing rule: $released"
 
 # Routing room on the lower layers
-# The second route's global route used M2 to 40.8% and M3 to 34.3% but M5 to
-# M7 under 9%, and its first detailed-routing iteration left 35,619
-# violations, 12,312 of them M2 end-of-line keep-out. The platform takes a
-# quarter of every layer; taking more of M2 and M3 moves wires up to the
-# layers that are nearly empty, and leaves M2 to the pin access. Set here, so
-# that the placer's routability model keeps the platform's figure.
+# The platform takes a quarter of every layer. Taking more of M2 and M3 moves
+# wires up to M5 to M7, which are otherwise nearly empty, and leaves M2 to pin
+# access, where end-of-line spacing errors gather. It is set here, after
+# placement, so that the placer's routability model keeps the platform's
+# figure.
 set_global_routing_layer_adjustment M2 0.60
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4 0.25

@@ -189,10 +189,9 @@ proc snake_by_gate {flops width} {
 # Chains 0 to 6 share the clk flops in equal lengths and chain 7 takes the
 # cfg_clk flops. Each clk chain covers one vertical stripe of the core and
 # snakes through it in columns 3 um wide, so that each hop is short. Within a
-# stripe the flops of one clock gate follow each other. The second route's
-# chains, ordered by place alone, crossed between gated and ungated branches
-# that the tree leaves up to 183 ps apart, and 5,372 of its 9,625 hold
-# buffers sat on scan inputs.
+# stripe the flops of one clock gate follow each other, because the tree
+# leaves gated and ungated branches far apart in insertion delay, and a chain
+# that crosses between them needs hold buffers on its scan inputs.
 set chains {}
 set core_flops [lsort -integer -index 1 [dict get $flops clk]]
 set count [llength $core_flops]
