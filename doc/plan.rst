@@ -164,11 +164,15 @@ Projection
   The products are full complex products. conj(q) u has real part
   q.re u.re + q.im u.im and imaginary part q.re u.im - q.im u.re.
 
+  In pass 4 the steps d = 0 to c-1 run twice. The second round starts from
+  the u that the first one left and computes a new rho at every step.
+
 Norm and floor
   ``n2 = sum over i of (u_i.re^2 + u_i.im^2)``. A column with
   ``n2 < 2^26`` is below the floor. In passes 1 to 3 such a column is restarted
   once, as below. In pass 4, or when a restarted column is again below the
   floor, q_c becomes zero and, in pass 4 only, layer c's floor flag is set.
+  Pass 4 never restarts, so every layer that leaves comes from the covariance.
 
 Restart
   The restart vector is ``u = 2^21 e_p`` (real part of component p only),
@@ -209,11 +213,23 @@ within s28. The model asserts every one of these widths.
 The floor is relative to the column's own scale, because the column load brings
 every nonzero column to a largest component near 2^22. A column is therefore
 cut when its part outside the earlier columns is below about 2^-9 of its
-magnitude. That catches a column that is exactly or numerically dependent, such
-as R V0 for a single beam orthogonal to column 0, or every column of a zero
-covariance. A weak but independent direction, for example the rounding noise
-of a rank-2 covariance computed at rank 4, still leaves as a unit vector
-without a flag.
+magnitude. That catches an exactly dependent column, such as R V0 for a single
+beam orthogonal to column 0, or every column of a zero covariance. A weak but
+independent direction, for example the rounding noise of a rank-2 covariance
+computed at rank 4, still leaves as a unit vector without a flag.
+
+A nearly dependent column is the reason for the second round in pass 4. One
+round can leave a remainder just above the floor that still holds the Q1.15
+rounding of q_0 to q_(c-1) and of the projections, and that rounding is then of
+the same order as the remainder. For example, the single snapshot
+h = (11212, 3) (11207, 3) (11210, 1) (11205, -1) (11205, 3) (11212, 1)
+(11205, 1) (11206, -1) with k = 0, computed at rank 4, leaves column 3 above
+the floor after one round but nearly parallel to q_0. The second round removes
+that part, and column 3 falls below the floor.
+
+Every two layers that are not floored have an inner product of magnitude at
+most 0.01, and each such layer has a squared norm within 0.01 of 1. Both are
+taken on the Q1.15 components, so 2^30 is 1.0.
 
 Shadow slots
 ------------
@@ -307,7 +323,9 @@ order of their triggers, one at a time, and their layers leave in that order,
 layer 0 first.
 
 Inputs for contexts 48 to 63 are accepted, dropped and counted. They never
-start a job.
+start a job. At most one input is dropped per cycle, and when both port heads
+are to be dropped, the one accepted first goes first. A stream of dropped
+inputs on one port therefore never stops the other port.
 
 Iteration schedule
 ------------------
@@ -332,39 +350,51 @@ soon as the previous context's layers have left, and the next context starts.
 Cycle budget
 ------------
 
+The first sweep of a pass reads only columns 0 and 1 of the pass before, so it
+runs during the QR of columns 2 and 3 of that pass. The path of a context
+therefore holds the first sweep of pass 1, and then in every pass the second
+sweep and the QR of columns 2 and 3. The figure counts from the start of the
+triggering job to the transfer of the last layer, with no earlier context
+computing or waiting to leave.
+
 .. list-table::
    :header-rows: 1
 
    * - Step, rank 4 with two lanes
      - Cycles
-   * - Triggering job and shadow copy, from acceptance
-     - 45
-   * - Two sweeps of 64 reads
-     - 128
-   * - Reads lost to the updater at the full snapshot rate
-     - 43
-   * - Hub, lane and write-back latency
-     - 10
-   * - QR of columns 2 and 3 after the second sweep
-     - about 110
-   * - One pass
-     - about 290
-   * - Trigger to last layer out (four passes, hand-off of four beats)
-     - about 1,215 against 1,400
+   * - Triggering job and shadow copy
+     - 44
+   * - First sweep of pass 1
+     - about 98
+   * - Second sweep of each of the four passes
+     - 4 x 98
+   * - QR of columns 2 and 3 after the second sweep, passes 1 to 3
+     - 3 x 125, or 3 x 202 when both columns restart
+   * - QR of columns 2 and 3 after the second sweep, pass 4
+     - 180
+   * - Hand-off of four beats
+     - 6
+   * - Triggering job to last layer out
+     - 1,095, or 1,326 with restarts, against 1,400
 
 The updater keeps two or three of the eight banks busy in a cycle, and in the
 worst case two of them are banks that the iteration wants, so an iteration read
-is lost with a probability of about one in four, and 128 reads take
-128 / 0.75 = 171 cycles.
+is lost with a probability of about one in four. A sweep of 64 reads then takes
+64 / 0.75 = 85 cycles, and the hub, lane and write-back latency and the start
+of the next step add 13. The QR of column c takes 34 + 11c cycles in passes 1
+to 3 and 34 + 22c in pass 4, a restart adds 11(c + 1), and the next column
+starts two cycles after one ends. The workload run's ``context_cycles``
+counts from the acceptance of the triggering snapshot, so it also holds the
+wait of that job behind earlier ones.
 
 The workload run offers a snapshot on every cycle to 12 contexts in turn, with
 a trigger count of 40 and starting counts spread evenly over the trigger
 period, and measures over one whole period of 480 snapshots. All 12 contexts
-trigger once in that period, about one every 1,440 cycles, which the engine
-serves within its 1,215 cycles a context. If every context started at the same
-count, all would trigger in the same round and the port would stall while the
-shadow slots drain, so the spread starting counts are part of the workload, and
-the register map makes them writable for the same reason.
+trigger once in that period, about one every 1,440 cycles, which is longer than
+the 1,326 cycles that a context takes at most. If every context started at the
+same count, all would trigger in the same round and the port would stall while
+the shadow slots drain, so the spread starting counts are part of the workload,
+and the register map makes them writable for the same reason.
 
 Units
 -----
@@ -412,7 +442,9 @@ rank-4 figure within 1,400 cycles, that brings the placed cell count nearest
 every count lies above 50,000 and the nearest is the smallest count that meets
 1,400 cycles. One lane does not meet it (1,417 to 1,448 cycles from fill to
 result load in the sequencer's unit test with a quarter of the reads lost, run
-record "Lane count in the sequencer's unit test"), so ``LANES`` is 2.
+record "Lane count in the sequencer's unit test"), so ``LANES`` is 2. The
+1,400-cycle figure is for ``LANES`` = 2. With one lane a context takes up to
+twice as long.
 
 The SRAM read path is the longest structural path. A request is registered
 beside its macro at the edge after the arbiter selects it, the macro samples it

@@ -249,6 +249,12 @@ def extremes():
     case.snapshot(8, [FULL_SCALE] * 7 + [(-16384, -16384)])
     case.compute(8)
 
+    # One beam close to column 0 of V0, at rank 4
+    near_v0 = [(11212, 3), (11207, 3), (11210, 1), (11205, -1), (11205, 3), (11212, 1),
+               (11205, 1), (11206, -1)]
+    case.snapshot(10, near_v0)
+    case.compute(10)
+
     case.read_counters()
     return case
 

@@ -333,6 +333,11 @@ def orthonormalize(columns, diagonal, last_pass):
             if max(abs(component[0]), abs(component[1])) > 1 << QR_WIDTH:
                 raise WidthError(f"loaded component {component} above 2^22")
         u = project_all(u, finished)
+
+        # A column that was nearly dependent keeps the rounding of its first
+        # projections magnified in what is left, so pass 4 projects it twice.
+        if last_pass:
+            u = project_all(u, finished)
         n2 = squared_norm(u)
 
         if n2 < QR_FLOOR and not last_pass:

@@ -13,6 +13,11 @@ import pwg_model as model
 FULL_SCALE = (-32768, -32768)
 ZERO = (0, 0)
 TOP = (1 << 31) - 1
+BOUND = 0.01
+
+# One beam close to column 0 of V0, whose covariance has rank 1
+NEAR_V0 = [(11212, 3), (11207, 3), (11210, 1), (11205, -1), (11205, 3), (11212, 1),
+           (11205, 1), (11206, -1)]
 
 
 def unit(port, value=model.VECTOR_LIMIT):
@@ -33,6 +38,17 @@ def assert_orthonormal(layers, tolerance):
             value = inner_product(first, second)
             expected = 1.0 if a == b else 0.0
             assert abs(value - expected) < tolerance, (a, b, value)
+
+
+def bound_errors(computation):
+    kept = [layer for layer, below in zip(computation.layers, computation.floors) if not below]
+    inner = 0.0
+    norm = 0.0
+    for a, first in enumerate(kept):
+        norm = max(norm, abs(inner_product(first, first) - 1.0))
+        for second in kept[a + 1:]:
+            inner = max(inner, abs(inner_product(first, second)))
+    return inner, norm
 
 
 def covariance_of(vectors, k):
@@ -183,6 +199,45 @@ def test_random_covariances_give_orthonormal_layers():
             computation = model.compute_layers(covariance_of(vectors, k), 4)
             assert computation.floors == [False] * 4
             assert_orthonormal(computation.layers, 2e-4)
+
+
+def test_rank_one_near_v0_floors_dependent_columns():
+    computation = model.compute_layers(covariance_of([NEAR_V0], 0), 4)
+    assert computation.layers[0] == [(11590, 2), (11585, 2), (11588, 0), (11583, -2),
+                                     (11583, 2), (11590, 0), (11583, 0), (11584, -2)]
+    assert computation.floors == [False, False, True, True], computation.floors
+    inner, norm = bound_errors(computation)
+    assert inner <= BOUND and norm <= BOUND, (inner, norm)
+
+
+def rank_deficient_covariance(generator, rank):
+    # Beams near a column of V0 leave later columns almost dependent
+    covariance = model.zero_covariance()
+    amplitude = generator.choice((32767, 3000, 100, 5))
+    for _ in range(rank):
+        gain = max(1, amplitude // generator.choice((1, 1, 10, 100)))
+        if generator.random() < 0.5:
+            column = model.initial_vectors(8)[generator.randrange(8)]
+            spread = gain // 2000
+            w = [(model.sat(re * gain // model.V0_VALUE + generator.randint(-spread, spread), 16),
+                  generator.randint(-spread, spread)) for re, _ in column]
+        else:
+            w = [(generator.randint(-gain, gain), generator.randint(-gain, gain))
+                 for _ in range(model.PORTS)]
+        covariance = model.type2_update(covariance, w, generator.randint(0, 3))
+    return covariance
+
+
+def test_rank_deficient_covariances_meet_the_bound():
+    generator = random.Random(13)
+    worst = (0.0, 0.0)
+    for _ in range(400):
+        rank = generator.randint(1, 3)
+        covariance = rank_deficient_covariance(generator, rank)
+        for computed_rank in range(rank + 1, 5):
+            errors = bound_errors(model.compute_layers(covariance, computed_rank))
+            worst = tuple(max(pair) for pair in zip(worst, errors))
+    assert worst[0] <= BOUND and worst[1] <= BOUND, worst
 
 
 # Block

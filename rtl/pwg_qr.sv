@@ -2,9 +2,10 @@
 // column is loaded with a power-of-two shift into the working vector u, which
 // streams through the projections against q_0 to q_(c-1) from V one element
 // per cycle, 11 cycles per projection, so that the dot product of one
-// projection runs beside the update of the one before. The norm is taken from
-// the last stream. The update multiplier then runs the Newton steps of the
-// reciprocal square root and the scaling, and q_c is written into V.
+// projection runs beside the update of the one before. In pass 4 the stream
+// runs through q_0 to q_(c-1) twice. The norm is taken from the last stream.
+// The update multiplier then runs the Newton steps of the reciprocal square
+// root and the scaling, and q_c is written into V.
 module pwg_qr (
   input  logic         clk,
   input  logic         rst_n,
@@ -73,6 +74,7 @@ module pwg_qr (
   logic       restart_allowed;
   logic [5:0] load_shift;
   logic [1:0] step;
+  logic       second_sweep;
   logic [3:0] position;
   logic       restart_source;
   logic       restarted;
@@ -83,6 +85,7 @@ module pwg_qr (
 
   logic        busy;
   logic        issue;
+  logic        sweep_again;
   logic        finishing;
   logic        below_floor;
   logic        scale_issue;
@@ -92,6 +95,8 @@ module pwg_qr (
 
   assign busy = state != IDLE;
   assign issue = state == PROJECT && !position[3];
+  // Pass 4 is the pass without restarts, and it sweeps twice
+  assign sweep_again = !restart_allowed && !second_sweep && step == column - 2'd1;
   assign finishing = state == FINISH;
   assign below_floor = ~|norm[55:26];
   assign scale_issue = finishing && finish_step >= STEP_SCALE && finish_step < STEP_SCALE + 5'd8;
@@ -138,6 +143,7 @@ module pwg_qr (
       restart_allowed <= 1'b0;
       load_shift <= '0;
       step <= '0;
+      second_sweep <= 1'b0;
       position <= '0;
       restart_source <= 1'b0;
       restarted <= 1'b0;
@@ -159,6 +165,7 @@ module pwg_qr (
             restart_allowed <= pass != 2'd3;
             load_shift <= 6'd35 - mask_length;
             step <= '0;
+            second_sweep <= 1'b0;
             position <= '0;
             restart_source <= 1'b0;
             restarted <= 1'b0;
@@ -172,7 +179,8 @@ module pwg_qr (
           if (step == column && position == 4'd7) begin
             state <= NORM_WAIT;
           end else if (position == 4'(LAST_POSITION)) begin
-            step <= step + 2'd1;
+            step <= sweep_again ? 2'd0 : step + 2'd1;
+            second_sweep <= second_sweep || sweep_again;
             position <= '0;
           end else begin
             position <= position + 4'd1;
@@ -345,7 +353,7 @@ module pwg_qr (
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    if (step != 2'd0) begin
+    if (step != 2'd0 || second_sweep) begin
       stream_re = z_re[42:15];
       stream_im = z_im[42:15];
     end else if (restart_source) begin

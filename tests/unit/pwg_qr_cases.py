@@ -131,6 +131,12 @@ def iteration_records(generator):
     # weak covariance with diagonal entries of a few units
     weak = [random_snapshot(generator, 3) for _ in range(40)]
     records += pass_records(covariance_from(weak, 4), 4)
+
+    # one beam close to column 0 of V0 at rank 4, so that columns 1 to 3 of
+    # pass 4 are nearly dependent on column 0
+    near_v0 = [(11212, 3), (11207, 3), (11210, 1), (11205, -1), (11205, 3), (11212, 1),
+               (11205, 1), (11206, -1)]
+    records += pass_records(covariance_from([near_v0], 0), 4)
     return records
 
 

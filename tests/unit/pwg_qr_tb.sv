@@ -116,8 +116,9 @@ module pwg_qr_tb;
   logic [71:0] lines [LINES];
   string       file_name;
 
-  int minimum_cycles [4] = '{default: 1_000_000};
-  int maximum_cycles [4] = '{default: 0};
+  // Cycles from start to done, by column, for passes 1 to 3 and for pass 4
+  int minimum_cycles [2][4] = '{default: '{default: 1_000_000}};
+  int maximum_cycles [2][4] = '{default: '{default: 0}};
 
   // Inputs change and outputs are sampled at the falling edge
   task automatic wait_cycles(int count);
@@ -197,11 +198,11 @@ module pwg_qr_tb;
       $display("ERROR: column %0d floor %0b, expected %0b", c, floor, expected_floor);
       errors++;
     end
-    if (finished - started < minimum_cycles[c]) begin
-      minimum_cycles[c] = finished - started;
+    if (finished - started < minimum_cycles[pass_index / 3][c]) begin
+      minimum_cycles[pass_index / 3][c] = finished - started;
     end
-    if (finished - started > maximum_cycles[c]) begin
-      maximum_cycles[c] = finished - started;
+    if (finished - started > maximum_cycles[pass_index / 3][c]) begin
+      maximum_cycles[pass_index / 3][c] = finished - started;
     end
   endtask
 
@@ -230,6 +231,7 @@ module pwg_qr_tb;
     int rank;
     int pass_index;
     logic [3:0] floors;
+    string passes;
     logic [15:0] kept_re [4][8];
     logic [15:0] kept_im [4][8];
 
@@ -283,10 +285,13 @@ module pwg_qr_tb;
       record++;
     end
 
-    for (int d = 0; d < 4; d++) begin
-      if (maximum_cycles[d] > 0) begin
-        $display("pwg_qr cycles from start to done with %0d projections: %0d to %0d", d,
-                 minimum_cycles[d], maximum_cycles[d]);
+    for (int last = 0; last < 2; last++) begin
+      passes = last ? "pass 4" : "passes 1 to 3";
+      for (int c = 0; c < 4; c++) begin
+        if (maximum_cycles[last][c] > 0) begin
+          $display("pwg_qr cycles from start to done for column %0d in %s: %0d to %0d", c, passes,
+                   minimum_cycles[last][c], maximum_cycles[last][c]);
+        end
       end
     end
     $display("pwg_qr %0d records from %s, %0d errors", record, file_name, errors);

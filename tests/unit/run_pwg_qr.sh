@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/unit/pwg_qr
+build=${BUILD_DIR:-build/unit/pwg_qr}
 mkdir -p "$build"
 
 python3 tests/unit/pwg_qr_cases.py --check
