@@ -327,6 +327,7 @@ module pwg #(
   logic         res_load;
   logic [5:0]   res_context;
   logic [2:0]   res_rank;
+  logic [3:0]   res_floor;
   logic         res_empty;
 
   pwg_sequencer #(
@@ -363,10 +364,10 @@ module pwg #(
     .qr_rank      (qr_rank),
     .qr_done      (qr_done),
     .qr_floor     (qr_floor),
-    .floor_event  (floor_event),
     .res_load     (res_load),
     .res_context  (res_context),
     .res_rank     (res_rank),
+    .res_floor    (res_floor),
     .res_empty    (res_empty)
   );
 
@@ -489,6 +490,7 @@ module pwg #(
     .load           (res_load),
     .load_context   (res_context),
     .load_rank      (res_rank),
+    .load_floor     (res_floor),
     .v_all          (v_all),
     .empty          (res_empty),
     .weight_valid   (weight_valid),
@@ -496,7 +498,8 @@ module pwg #(
     .weight_data    (weight_data),
     .weight_context (weight_context),
     .weight_layer   (weight_layer),
-    .ev_result      (ev_result)
+    .ev_result      (ev_result),
+    .floor_event    (floor_event)
   );
 
 endmodule

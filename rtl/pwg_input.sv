@@ -194,8 +194,10 @@ module pwg_input (
   end
 
   // Dropped contexts, one per cycle so that each gets its own event
-  assign drop_pop[SNAPSHOT] = head_dropped[SNAPSHOT];
-  assign drop_pop[TYPE2]    = head_dropped[TYPE2] && !head_dropped[SNAPSHOT];
+  // When both heads are dropped the older one goes first. A dropped head never
+  // waits for a valid head, so neither port can starve the other.
+  assign drop_pop[TYPE2]    = head_dropped[TYPE2] && (!head_dropped[SNAPSHOT] || head_oldest[TYPE2]);
+  assign drop_pop[SNAPSHOT] = head_dropped[SNAPSHOT] && !drop_pop[TYPE2];
 
   // Snapshot counts
   logic [7:0] count [CONTEXTS];

@@ -1,7 +1,8 @@
 // The result register file holds the layers of one finished context and sends
 // them on the weight port, layer 0 first. It is a shift register of up to four
 // 256-bit layers, so weight_data comes straight from flops, and a new context
-// is loaded only once the last layer of the previous one has left.
+// is loaded only once the last layer of the previous one has left. Each layer
+// keeps its floor bit, which raises the FLOOR event when that layer leaves.
 module pwg_result_rf (
   input  logic          clk,
   input  logic          rst_n,
@@ -10,6 +11,7 @@ module pwg_result_rf (
   input  logic          load,
   input  logic [5:0]    load_context,
   input  logic [2:0]    load_rank,
+  input  logic [3:0]    load_floor,
   input  logic [1023:0] v_all,
   output logic          empty,
 
@@ -19,10 +21,12 @@ module pwg_result_rf (
   output logic [5:0]    weight_context,
   output logic [1:0]    weight_layer,
 
-  output logic          ev_result
+  output logic          ev_result,
+  output logic [3:0]    floor_event
 );
 
   logic [2:0]   remaining;
+  logic [3:0]   floored;
   logic [255:0] later [1:3];
   logic         beat;
   logic         data_clk;
@@ -36,17 +40,22 @@ module pwg_result_rf (
       remaining <= 3'd0;
       weight_valid <= 1'b0;
       weight_layer <= 2'd0;
+      floored <= 4'd0;
       ev_result <= 1'b0;
+      floor_event <= 4'd0;
     end else begin
       ev_result <= beat & (remaining == 3'd1);
+      floor_event <= {4{beat & floored[0]}} & (4'd1 << weight_layer);
       if (load) begin
         remaining <= load_rank;
         weight_valid <= load_rank != 3'd0;
         weight_layer <= 2'd0;
+        floored <= load_floor;
       end else if (beat) begin
         remaining <= remaining - 3'd1;
         weight_valid <= remaining != 3'd1;
         weight_layer <= weight_layer + 2'd1;
+        floored <= floored >> 1;
       end
     end
   end

@@ -2,7 +2,8 @@
 // words, then keeps the three shadow slots and queues filled slots in fill
 // order. The oldest queued slot runs four passes of row sweeps on the iteration
 // read port, with the QR started column by column behind the lane write-back,
-// and the finished context is handed to the result register file.
+// and the finished context is handed to the result register file together with
+// the layers that the QR floored in pass 4.
 module pwg_sequencer #(
   parameter int LANES      = 2,
   parameter int WB_LATENCY = 5
@@ -47,12 +48,12 @@ module pwg_sequencer #(
   output logic [2:0] qr_rank,
   input  logic       qr_done,
   input  logic       qr_floor,
-  output logic [3:0] floor_event,
 
   // result register file
   output logic       res_load,
   output logic [5:0] res_context,
   output logic [2:0] res_rank,
+  output logic [3:0] res_floor,
   input  logic       res_empty
 );
 
@@ -428,13 +429,14 @@ module pwg_sequencer #(
     end
   end
 
+  // Floored layers
+  // The FLOOR flag is raised only when the zero layer leaves on the weight
+  // port, so the floored columns of pass 4 travel with the result load.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      floor_event <= 4'd0;
+    if (!rst_n || context_start) begin
+      res_floor <= 4'd0;
     end else if (qr_accept && qr_floor && (qr_pass == 2'd3)) begin
-      floor_event <= 4'd1 << qr_col;
-    end else begin
-      floor_event <= 4'd0;
+      res_floor[qr_col] <= 1'b1;
     end
   end
 

@@ -102,6 +102,8 @@ module pwg_input_tb;
     logic [255:0] data;
     bit           accepted;
     bit           issued;
+    bit           dropped;
+    int           head_cycle;
     int           order;
   } item_t;
 
@@ -122,6 +124,8 @@ module pwg_input_tb;
   int       events_snapshot;
   int       events_type2;
   int       events_dropped;
+  int       drops_seen;
+  int       longest_drop_wait;
   int       bypasses;
   int       same_context_blocks;
   int       commands_taken;
@@ -296,6 +300,8 @@ module pwg_input_tb;
     item[index].data       = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, 16'($urandom), 16'(index)};
     item[index].accepted   = 1'b0;
     item[index].issued     = 1'b0;
+    item[index].dropped    = 1'b0;
+    item[index].head_cycle = -1;
     item_count++;
     port_queue[p].push_back(index);
     if (context_id >= CONTEXTS) begin
@@ -418,6 +424,41 @@ module pwg_input_tb;
     return 1'b0;
   endfunction
 
+  // Drop checker
+  // A dropped input leaves at most two cycles after it reached its port head,
+  // and of two dropped heads the older one leaves first.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int p = 0; p < 2; p++) begin
+        automatic int index = int'(u_dut.head_data[p][15:0]);
+        automatic int other = int'(u_dut.head_data[1 - p][15:0]);
+        if (u_dut.head_dropped[p]) begin
+          if (index >= item_count || !item[index].accepted || item[index].dropped
+              || item[index].context_id < CONTEXTS || item[index].port != p) begin
+            report($sformatf("port %0d head holds item %0d, which is not a waiting dropped input", p, index));
+          end else begin
+            if (item[index].head_cycle < 0) begin
+              item[index].head_cycle = cycle;
+            end
+            if (cycle - item[index].head_cycle > longest_drop_wait) begin
+              longest_drop_wait = cycle - item[index].head_cycle;
+            end
+            if (cycle - item[index].head_cycle == 3) begin
+              report($sformatf("dropped item %0d waits at its head for 3 cycles", index));
+            end
+          end
+        end
+        if (u_dut.drop_pop[p] && index < item_count) begin
+          if (u_dut.head_dropped[1 - p] && other < item_count && item[other].order < item[index].order) begin
+            report($sformatf("dropped item %0d leaves before the older dropped item %0d", index, other));
+          end
+          item[index].dropped = 1'b1;
+          drops_seen++;
+        end
+      end
+    end
+  end
+
   // Events
   always @(posedge clk) begin
     if (rst_n) begin
@@ -478,6 +519,32 @@ module pwg_input_tb;
     return item[index].issued;
   endfunction
 
+  // Both items must be done within 20 cycles of their acceptance while the
+  // stream on the other port still flows.
+  task automatic wait_stream_passed(input int dropped_index, input int valid_index, input int stream_port);
+    automatic int waited = 0;
+    while (!(item[dropped_index].accepted && item[valid_index].accepted) && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!item[dropped_index].accepted || !item[valid_index].accepted) begin
+      report("inputs behind the stream were not accepted");
+      return;
+    end
+    waited = 0;
+    while (!(item[dropped_index].dropped && item[valid_index].issued) && waited < 20) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!item[dropped_index].dropped || !item[valid_index].issued) begin
+      report($sformatf("items %0d and %0d still wait behind the dropped stream: dropped %0d, issued %0d",
+                       dropped_index, valid_index, item[dropped_index].dropped, item[valid_index].issued));
+    end
+    if (port_queue[stream_port].size() == 0) begin
+      report("the dropped stream ended before the check");
+    end
+  endtask
+
   // Test sequence
   initial begin
     automatic int index;
@@ -498,6 +565,8 @@ module pwg_input_tb;
     events_snapshot     = 0;
     events_type2        = 0;
     events_dropped      = 0;
+    drops_seen          = 0;
+    longest_drop_wait   = 0;
     bypasses            = 0;
     same_context_blocks = 0;
     commands_taken      = 0;
@@ -578,6 +647,34 @@ module pwg_input_tb;
     repeat (5) @(negedge clk);
     if (events_dropped != dropped_offered) begin
       report($sformatf("%0d dropped events for %0d dropped inputs", events_dropped, dropped_offered));
+    end
+
+    // A dropped and a valid Type II input behind a stream of dropped snapshots
+    $display("phase dropped snapshot stream");
+    trigger_count = 8'd0;
+    model_rank[3] = 4;
+    for (int n = 0; n < 400; n++) begin
+      void'(add_item(SNAPSHOT, $urandom_range(63, 48), 0, 0));
+    end
+    repeat (100) @(negedge clk);
+    index   = add_item(TYPE2, 50, 0, 0);
+    passing = add_item(TYPE2, 3, 0, 0);
+    wait_stream_passed(index, passing, SNAPSHOT);
+    wait_drained(2000);
+
+    // A valid and a dropped snapshot behind a stream of dropped Type II inputs
+    $display("phase dropped Type II stream");
+    for (int n = 0; n < 400; n++) begin
+      void'(add_item(TYPE2, $urandom_range(63, 48), $urandom_range(3, 0), 0));
+    end
+    repeat (100) @(negedge clk);
+    passing = add_item(SNAPSHOT, 4, 0, 0);
+    index   = add_item(SNAPSHOT, 61, 0, 0);
+    wait_stream_passed(index, passing, TYPE2);
+    wait_drained(2000);
+    repeat (5) @(negedge clk);
+    if (events_dropped != dropped_offered || drops_seen != dropped_offered) begin
+      report($sformatf("%0d dropped events and %0d drops for %0d dropped inputs", events_dropped, drops_seen, dropped_offered));
     end
 
     // Hold rule with all slots taken
@@ -730,8 +827,8 @@ module pwg_input_tb;
       report($sformatf("hold rule not exercised: %0d bypasses, %0d same-context blocks", bypasses, same_context_blocks));
     end
 
-    $display("items %0d, input jobs %0d, commands %0d, dropped %0d, held inputs passed %0d, same-context blocks %0d",
-             item_count, issued_inputs, commands_taken, events_dropped, bypasses, same_context_blocks);
+    $display("items %0d, input jobs %0d, commands %0d, dropped %0d, longest drop wait %0d, held inputs passed %0d, same-context blocks %0d",
+             item_count, issued_inputs, commands_taken, events_dropped, longest_drop_wait, bypasses, same_context_blocks);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin

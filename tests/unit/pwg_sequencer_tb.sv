@@ -56,10 +56,10 @@ module pwg_sequencer_tb;
   logic [2:0] qr_rank;
   logic       qr_done;
   logic       qr_floor;
-  logic [3:0] floor_event;
   logic       res_load;
   logic [5:0] res_context;
   logic [2:0] res_rank;
+  logic [3:0] res_floor;
   logic       res_empty;
 
   pwg_sequencer #(
@@ -96,10 +96,10 @@ module pwg_sequencer_tb;
     .qr_rank      (qr_rank),
     .qr_done      (qr_done),
     .qr_floor     (qr_floor),
-    .floor_event  (floor_event),
     .res_load     (res_load),
     .res_context  (res_context),
     .res_rank     (res_rank),
+    .res_floor    (res_floor),
     .res_empty    (res_empty)
   );
 
@@ -186,6 +186,7 @@ module pwg_sequencer_tb;
   bit qr_complete;
   int qr_done_pass [4];
   int floor_pending;
+  int floored_results;
 
   int drain_due;
   int contexts_done;
@@ -427,8 +428,11 @@ module pwg_sequencer_tb;
     if (qr_columns_done != 4 * current_rank) begin
       fail($sformatf("%0d QR columns, expected %0d", qr_columns_done, 4 * current_rank));
     end
+    if (int'(res_floor) != floor_pending) begin
+      fail($sformatf("res_floor %b, expected the pass 4 floored columns %b", res_floor, 4'(floor_pending)));
+    end
     if (floor_pending != 0) begin
-      fail("floor event missing");
+      floored_results++;
     end
     result_order.push_back(current_context);
     last_span        = cycle - current_fill_cycle;
@@ -598,13 +602,6 @@ module pwg_sequencer_tb;
       if (qr_done) begin
         finish_qr_column();
       end
-      if (floor_event != 4'd0) begin
-        if ((int'(floor_event) & ~floor_pending) != 0) begin
-          fail($sformatf("floor_event %b without a floored pass 4 column", floor_event));
-        end
-        floor_pending &= ~int'(floor_event);
-      end
-
       // result hand-off
       if (res_load) begin
         check_result_load();
@@ -737,6 +734,7 @@ module pwg_sequencer_tb;
     full_cycles   = 0;
     cycle         = 0;
     contexts_done = 0;
+    floored_results = 0;
     slot_take     = 1'b0;
     fill_valid    = 1'b0;
     qr_done       = 1'b0;
@@ -775,8 +773,11 @@ module pwg_sequencer_tb;
     if (result_order != fill_order) begin
       fail("results left in another order than the fills");
     end
-    $display("seed %0d lanes %0d write-back latency %0d: %0d contexts computed, %0d cycles without a free slot",
-             seed, LANES, WB_LATENCY, contexts_done, full_cycles);
+    $display("seed %0d lanes %0d write-back latency %0d: %0d contexts computed, %0d with floored layers, %0d cycles without a free slot",
+             seed, LANES, WB_LATENCY, contexts_done, floored_results, full_cycles);
+    if (floored_results == 0) begin
+      fail("no result carried a floored layer");
+    end
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin

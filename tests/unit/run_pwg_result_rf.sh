@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit test of pwg_result_rf: layer order, back-pressure and the result event
+# Unit test of pwg_result_rf: layer order, back-pressure, the result event and the FLOOR events
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
