@@ -137,11 +137,14 @@ tests by their file under ``tests/unit``, and model tests by
      - Resetting one clock domain alone returns an old request's read data for
        a new request, or repeats a command.
      - high
-     - Minimum reset lengths are specified. A core reset holds the acknowledge
-       level high until its post-reset clear ends, which completes a waiting
-       request with no effect. The register port starts a request only while
-       the acknowledge level is low, and the core abandons a request whose
-       level falls before it completes.
+     - Minimum reset lengths are specified. A core reset keeps an acknowledge
+       whose request level is still high, with its read data, and every other
+       request waits and is served after the post-reset clear. A write whose
+       level has stayed high since the core reset is handed back, and the
+       register port raises it again only while the fabric still holds it, so
+       a level left by the power-up state is never executed. The register
+       port starts a request only while the acknowledge level is low, and the
+       core abandons a request whose level falls before it completes.
      - ``test=resets_core``, ``test=resets_config``, ``test=resets_both``,
        ``tests/unit/pwg_registers_tb.sv``
    * - R6

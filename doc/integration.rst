@@ -266,17 +266,22 @@ The register port is a four-phase handshake on ``cfg_clk``. The fabric raises
 ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, the block
 raises ``cfg_ack`` with ``cfg_rdata`` valid, the fabric drops ``cfg_req``,
 and the block drops ``cfg_ack``. A new request may start only while
-``cfg_ack`` is low. A request takes about 20 core cycles and 6 ``cfg_clk``
-cycles (Interface, Register port). Write data bits 12 to 15 and 24 to 31 are
+``cfg_ack`` is low. A register read or write takes 4 or 5 ``cfg_clk`` cycles,
+and any request other than a ``COMMAND`` write that waits for the queue at
+most 8 (Interface, Register port). Write data bits 12 to 15 and 24 to 31 are
 unread, so the fabric may drive them with any value.
 
 Both resets are synchronous and active low. ``rst_n`` must be held low for
 at least 4 ``clk`` cycles and ``cfg_rst_n`` for at least 2 ``cfg_clk`` cycles,
-each with its clock running. After ``rst_n`` rises, the block clears its SRAMs
-for 240 cycles before the input ports raise ready, and the register port is
-usable about 250 core cycles after ``rst_n`` rises. A register request that
-meets a core reset can complete with read data zero and no effect, so the
-fabric must retry it (Interface, Resets).
+each with its clock running. ``cfg_clk`` may start late and may stop, but the
+fabric raises no request before ``cfg_rst_n`` has been applied with
+``cfg_clk`` running, nor before ``rst_n`` has first gone low. After ``rst_n``
+rises, the block clears its SRAMs, and the input ports and the register map
+are usable once the clear has ended, 240 ``clk`` cycles after the first edge
+that samples ``rst_n`` high. The fabric need not wait for that or retry
+anything. A register request that meets a core reset either completes with
+the answer that the core gave before the reset, or waits and is served after
+the clear with its effect (Interface, Resets).
 
 Scan and test mode
 ------------------

@@ -140,15 +140,23 @@ drops ``cfg_req``, and the block then drops ``cfg_ack``. The fabric may start
 a new request only while ``cfg_ack`` is low. Every request reaches the core
 domain through a request level and an acknowledge level, each passed through a
 two-stage synchronizer, with the address, data and read data held stable in
-registers while their level is high. A request takes about 20 core cycles and
-6 ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``. A write is acknowledged
-when it has taken effect, so a read that follows a write always sees it.
+registers while their level is high. A write is acknowledged when it has
+taken effect, so a read that follows a write always sees it.
+
+Counted from the ``cfg_clk`` edge that raises ``cfg_req`` to the edge that
+raises ``cfg_ack``, a register read or write takes 4 or 5 ``cfg_clk`` cycles
+(about 20 core cycles), and a covariance read up to 7 while both input ports
+run at full rate. A request other than a ``COMMAND`` write that waits for the
+queue takes at most 8 ``cfg_clk`` cycles.
 
 Register map
 ------------
 
 Addresses are word addresses. Reads of unmapped addresses return zero and
-writes to them do nothing. Fields not listed read as zero.
+writes to them do nothing. Writes to a read-only register do nothing, and
+``COMMAND`` reads as zero. Fields not listed read as zero. Bits of a written
+word outside the register's fields are ignored, so the ``RANK`` value is bits
+[2:0].
 
 .. list-table::
    :header-rows: 1
@@ -177,9 +185,11 @@ writes to them do nothing. Fields not listed read as zero.
    * - 0xE02
      - ``STATUS``
      - read
-     - [0] ``READY`` (post-reset clear done), [1] ``BUSY`` (a context is
+     - [0] ``READY`` (post-reset clear done. It always reads as 1, because
+       every request waits for the clear), [1] ``BUSY`` (a context is
        queued or computing, the updater is running a job, or a command is
-       waiting), [3:2] shadow slots in use
+       waiting. A finished context whose layers wait on the weight port does
+       not count), [3:2] shadow slots in use
      - 0
    * - 0xE03
      - ``FLAGS``
@@ -223,13 +233,15 @@ Type II shifts, and ``TRIGGER_COUNT`` is the snapshot count at which a context
 triggers, zero for never. A command with operation 0 or 3, or with a context
 from 48 to 63, does nothing and sets ``BAD_COMMAND``. A write of ``RANK[c]``
 with a value outside 1 to 4, or with c from 48 to 63, does nothing and sets
-``BAD_RANK``. A write of ``COUNT[c]`` for c from 48 to 63 does nothing. The
+``BAD_RANK``. A write of ``COUNT[c]`` for c from 48 to 63 does nothing.
+``RANK[c]`` and ``COUNT[c]`` read as zero for c from 48 to 63. The
 ``FLOOR`` flag of layer l is set when layer l of some context left as zero
 because its column fell below the QR floor in the fourth pass.
 
 A command waits in a one-entry queue until the updater takes it. A write of
 ``COMMAND`` is acknowledged once the command is in the queue, so a second
-command waits at the register port until the first has started.
+command waits at the register port until the first has started. A command
+that does nothing is acknowledged at once, even while the queue is full.
 
 Where requests meet
 -------------------
@@ -272,27 +284,62 @@ Resets
 ------
 
 Both resets are synchronous and active low. ``rst_n`` must be held low for at
-least 4 ``clk`` cycles and ``cfg_rst_n`` for at least 2 ``cfg_clk`` cycles.
-Each reset is registered once at its pin and then applied to its domain, so a
-pulse of either length reaches every register of the domain on at least one
-edge. The lengths also cover the handshake. A ``cfg_rst_n`` pulse of 2
-``cfg_clk`` cycles keeps the request level low for at least 8 ``clk`` cycles,
-which the core synchronizer always sees.
+least 4 ``clk`` cycles and ``cfg_rst_n`` for at least 2 ``cfg_clk`` cycles,
+each with its clock running. Each reset is registered once at its pin and then
+applied to its domain, so a pulse of either length reaches every register of
+the domain on at least one edge. The lengths also cover the handshake. A
+``cfg_rst_n`` pulse of 2 ``cfg_clk`` cycles keeps the request level low for at
+least 8 ``clk`` cycles, which the core synchronizer always sees.
+
+At power-up both resets are applied. ``cfg_clk`` may start after ``rst_n`` has
+been released, and it may stop between or during requests. The fabric raises
+no request before ``cfg_rst_n`` has been applied with ``cfg_clk`` running, nor
+before ``rst_n`` has first gone low, and until then no register changes
+through the register port.
 
 A core reset alone (``rst_n``) clears every covariance, register, queue,
-shadow slot and result. During it, and during the post-reset clear that
-follows, the core drives its acknowledge level high. A register request that
-the core had not yet answered then completes on the register port with read
-data zero and no effect, and one that it had answered completes with its read
-data. The register port learns of the core reset when the acknowledge level
-has crossed, about two ``cfg_clk`` cycles after ``rst_n`` falls. A request
-raised before then also completes with read data zero and no effect, so the
-fabric must retry it. From then on the register port accepts no new request
-until the clear has ended and both levels are low. When ``rst_n`` rises, the
-block writes zero to all 240 home words of every bank, which takes 240
-cycles, and only then raises ``snapshot_ready`` and ``type2_ready`` (with
-``ENABLE`` set). ``weight_valid`` stays low from reset until a new result is
-ready.
+shadow slot and result. The input ports may still accept at the second
+``clk`` edge that samples ``rst_n`` low, and that input is cleared with the
+rest of the state. From the third edge they accept nothing until the clear has
+ended. When ``rst_n`` rises, the block writes zero to all 240 home words of
+every bank. This post-reset clear ends 240 ``clk`` cycles after the first edge
+that samples ``rst_n`` high, and only then do ``snapshot_ready`` and
+``type2_ready`` rise (with ``ENABLE`` set). ``weight_valid`` stays low from
+reset until a new result is ready.
+
+The register port keeps taking requests through a core reset, and the fabric
+never has to retry one. The core has answered a request once it has raised its
+acknowledge, that is, once a write has taken effect or the read data is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register request
+     - Outcome
+   * - Answered by the core before the second ``clk`` edge that samples
+       ``rst_n`` low
+     - Completes with that answer. A read returns the value from before the
+       reset, and the reset then clears the effect of a write like the rest
+       of the state. The request is never repeated.
+   * - Not yet answered at that edge, such as a ``COMMAND`` write waiting for
+       the queue or a covariance read waiting for its bank
+     - Waits, and is served after the clear with its effect, on the state
+       that the reset left. A read of ``CONTROL`` returns 0x0000_0040, and a
+       compute command finds an empty queue and a cleared covariance.
+   * - Raised during the reset or the clear
+     - Waits, and is served after the clear with its effect.
+
+Which of the first two rows applies depends on the phase of the clocks. A
+request whose ``cfg_ack`` would have come 4 or more ``cfg_clk`` cycles after
+the second ``clk`` edge that samples ``rst_n`` low had not been answered. The
+core starts a waiting request at the first ``clk`` edge after the clear has
+ended, and it completes within 5 ``cfg_clk`` cycles of the end of the clear.
+A write whose request level was already high when the reset ended is first
+handed back to the register port and raised again, which adds one round trip
+between the clocks, so it completes within 11 ``cfg_clk`` cycles of the end
+of the clear. That round trip keeps a request level that the register port held
+before ``cfg_rst_n`` ever acted on it from being executed as a write. No
+request gets the read data of another.
 
 A register port reset alone (``cfg_rst_n``) drops ``cfg_ack`` and the request
 level. A request already taken by the core is either completed or abandoned by
@@ -301,6 +348,6 @@ register port accepts a new request only when the core's acknowledge level is
 low, so read data of an old request is never returned for a new one. The core
 domain keeps its state and keeps streaming.
 
-With both resets together, both take effect as above. The register port is
-usable once the post-reset clear has ended, about 250 core cycles after
-``rst_n`` rises.
+With both resets together, both take effect as above. A request in flight at
+the register port reset is dropped, and one raised after ``cfg_rst_n`` waits
+for the clear like any other.

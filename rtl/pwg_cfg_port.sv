@@ -1,7 +1,9 @@
 // Register port front end on cfg_clk. It takes a four-phase request from the
 // fabric, holds its address and data in registers and raises the request level
 // to the core. When the synchronized acknowledge comes back, it loads the read
-// data held by the core, raises cfg_ack and drops the request level.
+// data held by the core, raises cfg_ack and drops the request level. A write
+// that the core answers with a nonzero word was not taken, so the level is
+// dropped and raised again once the acknowledge has fallen.
 module pwg_cfg_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
@@ -27,6 +29,7 @@ module pwg_cfg_port (
   typedef enum logic [1:0] {
     IDLE,
     WAIT,
+    RETRY,
     DONE
   } state_t;
 
@@ -52,8 +55,8 @@ module pwg_cfg_port (
   );
 
   // The synchronizer shows zero for two edges after reset, while the core may
-  // hold its acknowledge high for its own reset or for the abandoned request.
-  // A new request is accepted only once the synchronizer carries the real level.
+  // still hold its acknowledge high for an abandoned request. A new request is
+  // accepted only once the synchronizer carries the real level.
   logic [1:0] ack_settled;
 
   always_ff @(posedge cfg_clk) begin
@@ -82,8 +85,10 @@ module pwg_cfg_port (
 
   // handshake
   logic accept;
+  logic retry;
 
   assign accept = cfg_req && !acknowledge && ack_settled[1];
+  assign retry  = hold_we && (resp_data != 32'd0);
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n_q) begin
@@ -101,11 +106,25 @@ module pwg_cfg_port (
         end
 
         WAIT: begin
-          if (acknowledge) begin
+          if (acknowledge && retry) begin
+            state    <= RETRY;
+            xfer_req <= 1'b0;
+          end else if (acknowledge) begin
             state     <= DONE;
             xfer_req  <= 1'b0;
             cfg_ack   <= 1'b1;
             cfg_rdata <= resp_data;
+          end
+        end
+
+        // Only a request that the fabric still holds goes again, so a level
+        // left over from the power-up state is never executed.
+        RETRY: begin
+          if (!acknowledge && cfg_req) begin
+            state    <= WAIT;
+            xfer_req <= 1'b1;
+          end else if (!acknowledge) begin
+            state <= IDLE;
           end
         end
 

@@ -1,8 +1,9 @@
 // Core side of the register port and the register map. Once the synchronized
-// request level is high, the address and data held by the cfg_clk side are
-// loaded and the access runs in the core domain. It ends by raising the
-// acknowledge level with the read data held beside it. Covariance reads go
-// through the bank arbiter and commands through a one-entry queue.
+// request level is high and the post-reset clear has ended, the address and
+// data held by the cfg_clk side are loaded and the access runs in the core
+// domain. It ends by raising the acknowledge level with the read data held
+// beside it. Covariance reads go through the bank arbiter and commands through
+// a one-entry queue.
 module pwg_registers (
   input  logic         clk,
   input  logic         rst_n,
@@ -75,17 +76,35 @@ module pwg_registers (
   state_t state;
   state_t state_next;
 
+  // A write is answered with zero, or with this word when it was not taken
+  localparam logic [31:0] RETRY = 32'd1;
+
   // request level
+  // The synchronizer runs through a core reset, so that the reset can see
+  // whether an answered request is still waiting for its acknowledge.
   logic request;
 
   pwg_synchronizer #(
     .WIDTH (1)
   ) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (xfer_req),
     .q     (request)
   );
+
+  // A level that has stayed high since the core reset may have been raised
+  // before the register port was ever reset. Such a write is answered with
+  // RETRY and taken only once the port has raised it again.
+  logic fresh;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= 1'b1;
+    end else if (!request) begin
+      fresh <= 1'b0;
+    end
+  end
 
   // held request
   logic        access_load;
@@ -97,7 +116,11 @@ module pwg_registers (
   logic [31:0] access_wdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign access_load = (state == IDLE) && request;
+  // An acknowledge that a core reset kept holds off the next request
+  logic start;
+
+  assign start       = (state == IDLE) && request && clear_done && !xfer_ack;
+  assign access_load = start;
 
   pwg_clock_gate u_access_gate (
     .clk         (clk),
@@ -152,7 +175,7 @@ module pwg_registers (
   logic [1:0] command_operation;
   logic [5:0] command_context;
 
-  assign write_strobe      = (state == EXECUTE) && request && access_we;
+  assign write_strobe      = (state == EXECUTE) && request && access_we && !fresh;
   assign control_write     = write_strobe && is_control;
   assign flags_write       = write_strobe && is_flags;
   assign rank_write        = write_strobe && is_rank;
@@ -354,13 +377,13 @@ module pwg_registers (
 
     unique case (state)
       ACK: begin
-        if (!request && clear_done) begin
+        if (!request) begin
           state_next = IDLE;
         end
       end
 
       IDLE: begin
-        if (request) begin
+        if (start) begin
           state_next = EXECUTE;
         end
       end
@@ -368,6 +391,9 @@ module pwg_registers (
       EXECUTE: begin
         if (!request) begin
           state_next = IDLE;
+        end else if (access_we && fresh) begin
+          finish      = 1'b1;
+          finish_data = RETRY;
         end else if (access_we && is_command && command_legal) begin
           state_next = COMMAND;
         end else if (!access_we && is_covariance) begin
@@ -427,16 +453,19 @@ module pwg_registers (
   end
 
   // acknowledge level and read data
-  // Reset raises the acknowledge so that a waiting request ends with zero data.
-  // Read data already on its way stays put, because the other side may be
-  // sampling it.
+  // A core reset keeps an acknowledge whose request level is still high, with
+  // its read data, because the other side may not have taken it yet. It then
+  // falls with the request level. Every other request is forgotten and waits
+  // at the port for the clear to end. The state itself always resets to IDLE,
+  // so that an unknown power-up acknowledge cannot hold it unknown in a
+  // four-state simulation.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state    <= ACK;
-      xfer_ack <= 1'b1;
+      state    <= IDLE;
+      xfer_ack <= xfer_ack && request;
     end else begin
       state    <= state_next;
-      xfer_ack <= state_next == ACK;
+      xfer_ack <= (state_next == ACK) || ((state == IDLE) && xfer_ack && request);
     end
   end
 

@@ -64,7 +64,7 @@ reason = "held while the acknowledge level is high; the port loads it only after
 [[coverage.exclude]]
 module = "pwg_cfg_port"
 text = ["default: begin"]
-reason = "the state register holds only the three named codes, so the default arm is never taken"
+reason = "the state register holds only the four named codes, so the default arm is never taken"
 
 [[coverage.exclude]]
 module = "pwg_updater"

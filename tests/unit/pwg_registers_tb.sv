@@ -28,10 +28,18 @@ module pwg_registers_tb;
 
   always #(CLK_PERIOD / 2) clk = ~clk;
 
+  // cfg_clk stops low while cfg_clk_running is clear
+  bit cfg_clk_running = 1'b1;
+
   initial begin
     cfg_phase = real'($urandom_range(0, 40689)) / 10.0;
     #(cfg_phase);
-    forever #(CFG_PERIOD / 2) cfg_clk = ~cfg_clk;
+    forever begin
+      #(CFG_PERIOD / 2);
+      if (cfg_clk_running || cfg_clk) begin
+        cfg_clk = ~cfg_clk;
+      end
+    end
   end
 
   // resets, each registered once as in the top
@@ -246,6 +254,10 @@ module pwg_registers_tb;
     clear_done_time = $realtime;
   end
 
+  // Requests met by a core reset, by outcome
+  int answered_before_reset = 0;
+  int served_after_clear = 0;
+
   // read requests seen by the arbiter
   int read_request_cycles = 0;
 
@@ -258,8 +270,6 @@ module pwg_registers_tb;
   // fabric side of the four-phase handshake
   realtime request_time;
   realtime ack_time;
-  bit      ack_during_clear;
-  int      aborted_accesses = 0;
 
   // The fabric and the reset drivers act 1 ps after their clock edge, as
   // registers of their own would, so they never race the block's registers.
@@ -299,7 +309,6 @@ module pwg_registers_tb;
       end
     end
     ack_time         = $realtime;
-    ack_during_clear = !clear_done;
     rdata            = cfg_rdata;
     completed        = 1'b1;
     cfg_req = 1'b0;
@@ -644,21 +653,75 @@ module pwg_registers_tb;
     model_control = data;
   endtask
 
-  // Reset of the core alone at a clk offset into a transfer
-  task automatic core_reset_case(input int kind, input int offset, input bit with_cfg_reset);
+  // A request that a core reset meets either had its answer before the reset
+  // and keeps it, or completes after the clear with the answer of the reset state
+  task automatic check_after_clear(input string name);
+    if (!((clear_done_time > reset_time) && (ack_time > clear_done_time))) begin
+      fail($sformatf("%s: acknowledged %0.0f ps after the reset, before the clear ended", name, ack_time - reset_time));
+    end
+  endtask
+
+  // Commands taken since the last check, against the one that was written
+  task automatic check_command_once(input string name, input logic [7:0] signature, input bit acknowledged,
+                                    input bit served_after_clear);
+    int taken;
+    int waited;
+    waited = 0;
+    while (served_after_clear && (u_stub.executed.size() == 0) && (waited < 2000)) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (20) @(posedge clk);
+    taken = 0;
+    foreach (u_stub.executed[i]) begin
+      if (u_stub.executed[i] != signature) begin
+        fail($sformatf("%s: unexpected command 0x%02h taken", name, u_stub.executed[i]));
+        continue;
+      end
+      taken++;
+      if (served_after_clear && (u_stub.executed_time[i] < clear_done_time)) begin
+        fail($sformatf("%s: command taken before the clear ended", name));
+      end
+      if (!served_after_clear && (u_stub.executed_time[i] > reset_time)) begin
+        fail($sformatf("%s: command taken after the reset", name));
+      end
+    end
+    if (taken > 1) begin
+      fail($sformatf("%s: command taken %0d times", name, taken));
+    end
+    if (served_after_clear && (taken != 1)) begin
+      fail($sformatf("%s: command served after the clear taken %0d times", name, taken));
+    end
+    u_stub.executed.delete();
+    u_stub.executed_time.delete();
+    expected_commands.delete();
+  endtask
+
+  // Core reset at a clk offset into a transfer, counted from cfg_req rising,
+  // or with anchored set from the core's request level rising
+  task automatic core_reset_case(input int kind, input int offset, input int reset_cycles,
+                                 input bit with_cfg_reset, input bit anchored);
+    string       name;
     logic [11:0] old_addr;
     logic [31:0] old_data;
     logic        old_we;
     logic [31:0] old_response;
     bit          old_completed;
-    logic [31:0] old_expected;
-    realtime     old_ack_time;
+    logic [31:0] before_reset;
+    logic [31:0] after_reset;
+    bit          answered;
     logic [11:0] new_addr;
     logic [31:0] new_response;
     bit          new_completed;
     logic [7:0]  signature;
-    int          taken;
 
+    name = $sformatf("core reset kind %0d offset %0d length %0d", kind, offset, reset_cycles);
+    if (with_cfg_reset) begin
+      name = {name, " with port reset"};
+    end
+    if (anchored) begin
+      name = {name, " from the request level"};
+    end
     signature = {2'($urandom_range(1, 2)), 6'($urandom % CONTEXTS)};
     old_we    = 1'b1;
     old_data  = 32'd0;
@@ -675,20 +738,31 @@ module pwg_registers_tb;
         old_we   = 1'b0;
         old_addr = 12'($urandom % 3456);
       end
-      default: begin
+      3: begin
         old_we   = 1'b0;
         old_addr = CONTROL;
       end
+      default: begin
+        old_addr = RANK + 12'($urandom % CONTEXTS);
+        old_data = {29'd0, 3'($urandom_range(1, 3))};
+      end
     endcase
-    old_expected = old_we ? 32'd0 : ((old_addr < 12'hD80) ? covariance_read(old_addr) : model_control);
+    before_reset = old_we ? 32'd0 : ((old_addr < 12'hD80) ? covariance_read(old_addr) : model_control);
+    after_reset  = old_we ? 32'd0 : ((old_addr < 12'hD80) ? covariance_read(old_addr) : 32'h0000_0040);
+    u_stub.executed.delete();
+    u_stub.executed_time.delete();
 
     fork
       transfer(old_we, old_addr, old_data, old_response, old_completed);
       begin
-        @(posedge cfg_req);
+        if (anchored) begin
+          @(posedge u_registers.request);
+        end else begin
+          @(posedge cfg_req);
+        end
         repeat (offset) clk_step();
         rst_n = 1'b0;
-        repeat (4) clk_step();
+        repeat (reset_cycles) clk_step();
         rst_n = 1'b1;
       end
       if (with_cfg_reset) begin
@@ -699,63 +773,300 @@ module pwg_registers_tb;
         cfg_rst_n = 1'b1;
       end
     join
-    old_ack_time = ack_time;
+    answered = old_completed && ((ack_time < reset_time) || ack_at_reset);
     model_reset();
 
-    // A request still waiting at the reset ends with zero; one that the core
-    // had already answered keeps its data.
-    if (!with_cfg_reset) begin
-      if (!old_completed) begin
-        fail($sformatf("core reset kind %0d offset %0d: waiting request did not complete", kind, offset));
-      end else if ((old_ack_time < reset_time) || ack_at_reset) begin
-        if (old_response != old_expected) begin
-          fail($sformatf("core reset kind %0d offset %0d: answered request returned 0x%08h", kind, offset, old_response));
-        end
-      end else if (old_response != 32'd0) begin
-        fail($sformatf("core reset kind %0d offset %0d: aborted request returned 0x%08h", kind, offset, old_response));
+    if (!old_completed && !with_cfg_reset) begin
+      fail($sformatf("%s: waiting request did not complete", name));
+    end else if (answered) begin
+      answered_before_reset++;
+      if (old_response != before_reset) begin
+        fail($sformatf("%s: answered request returned 0x%08h, expected 0x%08h", name, old_response, before_reset));
+      end
+    end else if (old_completed) begin
+      served_after_clear++;
+      check_after_clear(name);
+      if (old_response != after_reset) begin
+        fail($sformatf("%s: request served after the clear returned 0x%08h, expected 0x%08h", name, old_response, after_reset));
+      end
+      if (old_we) begin
+        model_write(old_addr, old_data);
       end
     end
 
-    // The next access starts as early as the fabric may start it. It is
-    // aborted only when it was raised before the reset acknowledge could cross.
+    // The next access starts as early as the fabric may start it, often
+    // inside the reset, and waits for the clear.
     new_addr = RANK + 12'($urandom % CONTEXTS);
     transfer(1'b0, new_addr, 32'd0, new_response, new_completed);
-    if (new_completed && ack_during_clear) begin
-      if (new_response != 32'd0) begin
-        fail($sformatf("core reset kind %0d offset %0d: aborted access returned 0x%08h", kind, offset, new_response));
-      end
-      if (request_time > reset_time + CFG_PERIOD) begin
-        fail($sformatf("core reset kind %0d offset %0d: access raised %0.0f ps after the reset was aborted",
-                       kind, offset, request_time - reset_time));
-      end
-      aborted_accesses++;
-      transfer(1'b0, new_addr, 32'd0, new_response, new_completed);
+    if (!new_completed || (new_response != {29'd0, model_rank[int'(new_addr[5:0])]})) begin
+      fail($sformatf("%s: RANK read after the reset returned 0x%08h", name, new_response));
     end
-    if (!new_completed || (new_response != 32'd4)) begin
-      fail($sformatf("core reset kind %0d offset %0d: RANK read after reset returned 0x%08h", kind, offset, new_response));
-    end
-    if (ack_during_clear) begin
-      fail($sformatf("core reset kind %0d offset %0d: retried access completed during the clear", kind, offset));
-    end
+    check_after_clear({name, ", next access"});
 
     if (kind == 0) begin
-      repeat (50) @(posedge clk);
-      taken = 0;
-      foreach (u_stub.executed[i]) begin
-        if (u_stub.executed[i] == signature) begin
-          taken++;
-          if (u_stub.executed_time[i] > reset_time) begin
-            fail($sformatf("core reset offset %0d: command taken after the reset", offset));
-          end
-        end
-      end
-      if (taken > 1) begin
-        fail($sformatf("core reset offset %0d: command taken %0d times", offset, taken));
-      end
-      u_stub.executed.delete();
-      u_stub.executed_time.delete();
+      check_command_once(name, signature, answered, old_completed && !answered);
     end
     check_read(CONTROL);
+    if (kind == 4) begin
+      check_read(old_addr);
+    end
+  endtask
+
+  // Longest time from the end of the clear to cfg_ack of a request that waited
+  real after_clear_read = 0.0;
+  real after_clear_write = 0.0;
+
+  // A request raised a number of clk cycles after rst_n fell, during the
+  // reset or the clear, completes after the clear with its effect. The reset
+  // falls align clk cycles after a cfg_clk edge.
+  task automatic request_in_reset(input logic we, input logic [11:0] addr, input logic [31:0] data,
+                                  input int reset_cycles, input int raise_after, input int align);
+    string       name;
+    logic [31:0] response;
+    logic [31:0] expected;
+    bit          completed;
+
+    name = $sformatf("of 0x%03h raised %0d cycles into a reset of %0d, %0d after cfg_clk", addr, raise_after, reset_cycles, align);
+    name = we ? {"write ", name} : {"read ", name};
+    @(posedge cfg_clk);
+    fork
+      begin
+        repeat (align + 1) clk_step();
+        rst_n = 1'b0;
+        repeat (reset_cycles) clk_step();
+        rst_n = 1'b1;
+      end
+      begin
+        wait (rst_n == 1'b0);
+        repeat (raise_after) @(posedge clk);
+        transfer(we, addr, data, response, completed);
+      end
+    join
+    model_reset();
+    expected = we ? 32'd0 : ((addr < 12'hD80) ? covariance_read(addr) : ((addr == CONTROL) ? model_control : 32'hXXXX_XXXX));
+    if (!completed) begin
+      fail($sformatf("%s: did not complete", name));
+      return;
+    end
+    check_after_clear(name);
+    if (we && ((ack_time - clear_done_time) / CFG_PERIOD > after_clear_write)) begin
+      after_clear_write = (ack_time - clear_done_time) / CFG_PERIOD;
+    end
+    if (!we && ((ack_time - clear_done_time) / CFG_PERIOD > after_clear_read)) begin
+      after_clear_read = (ack_time - clear_done_time) / CFG_PERIOD;
+    end
+    if (response !== expected) begin
+      fail($sformatf("%s: returned 0x%08h, expected 0x%08h", name, response, expected));
+    end
+    if (we) begin
+      model_write(addr, data);
+    end
+  endtask
+
+  // A COMMAND write that waits behind a full queue when the core resets is
+  // taken once, after the clear
+  task automatic command_in_reset(input int reset_cycles, input int delay);
+    string       name;
+    logic [7:0]  queued;
+    logic [7:0]  waiting;
+    logic [31:0] response;
+    bit          completed;
+
+    name    = $sformatf("COMMAND waiting on a full queue, reset of %0d after %0d cycles", reset_cycles, delay);
+    queued  = {2'd1, 6'($urandom % CONTEXTS)};
+    waiting = {2'd1, 6'($urandom % CONTEXTS)};
+    take_percent = 0;
+    write(COMMAND, {22'd0, queued[7:6], 2'd0, queued[5:0]});
+    u_stub.executed.delete();
+    u_stub.executed_time.delete();
+    fork
+      transfer(1'b1, COMMAND, {22'd0, waiting[7:6], 2'd0, waiting[5:0]}, response, completed);
+      begin
+        wait (u_registers.state == u_registers.COMMAND);
+        repeat (delay) clk_step();
+        rst_n = 1'b0;
+        repeat (reset_cycles) clk_step();
+        rst_n = 1'b1;
+      end
+    join
+    model_reset();
+    if (!completed) begin
+      fail($sformatf("%s: did not complete", name));
+    end else begin
+      served_after_clear++;
+      check_after_clear(name);
+    end
+    take_percent = 100;
+    check_command_once(name, waiting, 1'b0, 1'b1);
+    take_percent = 40;
+  endtask
+
+  // Writes and commands that reach the core while a stale level is up
+  int  port_effects = 0;
+  bit  watch_effects = 1'b0;
+
+  always @(posedge clk) begin
+    if (watch_effects && (u_registers.write_strobe || u_registers.enqueue)) begin
+      port_effects++;
+    end
+  end
+
+  // Plant a power-up state in the register port, with a request level held
+  // high, a write behind it and the fabric idle
+  task automatic plant_stale_level(input logic [11:0] addr, input logic [31:0] data);
+    logic [1:0] state_code;
+    state_code = 2'($urandom);
+    force u_cfg_port.cfg_rst_n_q = 1'b1;
+    force u_cfg_port.state = type(u_cfg_port.state)'(state_code);
+    force u_cfg_port.xfer_req = 1'b1;
+    force u_cfg_port.hold_we = 1'b1;
+    force u_cfg_port.hold_addr = addr;
+    force u_cfg_port.hold_wdata = data;
+    force u_cfg_port.cfg_ack = 1'($urandom);
+    force u_cfg_port.ack_settled = 2'($urandom);
+    force u_cfg_port.u_ack_sync.stage1 = 1'($urandom);
+    force u_cfg_port.u_ack_sync.stage2 = 1'($urandom);
+    force u_registers.xfer_ack = 1'($urandom);
+    force u_registers.resp_data = $urandom;
+    #(DRIVE_DELAY);
+    release u_cfg_port.cfg_rst_n_q;
+    release u_cfg_port.state;
+    release u_cfg_port.xfer_req;
+    release u_cfg_port.hold_we;
+    release u_cfg_port.hold_addr;
+    release u_cfg_port.hold_wdata;
+    release u_cfg_port.cfg_ack;
+    release u_cfg_port.ack_settled;
+    release u_cfg_port.u_ack_sync.stage1;
+    release u_cfg_port.u_ack_sync.stage2;
+    release u_registers.xfer_ack;
+    release u_registers.resp_data;
+  endtask
+
+  // A level that the port raised before cfg_rst_n ever acted on it is never
+  // executed, whether cfg_clk starts late or runs with the port in its
+  // power-up state. The core is reset alone first and the port later.
+  task automatic stale_level_case(input bit clock_running, input int port_reset_after);
+    string       name;
+    logic [11:0] addr;
+    logic [31:0] data;
+    int          pick;
+
+    pick = $urandom % 4;
+    unique case (pick)
+      0: begin
+        addr = CONTROL;
+        data = 32'h00FF_0FF1;
+      end
+      1: begin
+        addr = COMMAND;
+        data = {22'd0, 2'd1, 2'd0, 6'($urandom % CONTEXTS)};
+      end
+      2: begin
+        addr = RANK + 12'($urandom % CONTEXTS);
+        data = 32'd1;
+      end
+      default: begin
+        addr = COUNT + 12'($urandom % CONTEXTS);
+        data = 32'h0000_00A5;
+      end
+    endcase
+    name = $sformatf("stale write of 0x%03h, port reset %0d cycles after the core reset", addr, port_reset_after);
+    name = clock_running ? {name, ", cfg_clk running"} : {name, ", cfg_clk stopped"};
+
+    cfg_clk_running = clock_running;
+    @(negedge cfg_clk);
+    plant_stale_level(addr, data);
+    watch_effects = 1'b1;
+    port_effects  = 0;
+    clk_step();
+    rst_n = 1'b0;
+    repeat (4 + $urandom % 7) clk_step();
+    rst_n = 1'b1;
+    repeat (port_reset_after) clk_step();
+
+    // the port starts and is reset
+    cfg_clk_running = 1'b1;
+    cfg_step();
+    cfg_rst_n = 1'b0;
+    repeat (2) cfg_step();
+    cfg_rst_n = 1'b1;
+    while (!clear_done) begin
+      clk_step();
+    end
+    repeat (100) clk_step();
+    watch_effects = 1'b0;
+    model_reset();
+
+    if (port_effects != 0) begin
+      fail($sformatf("%s: %0d writes or commands executed", name, port_effects));
+    end
+    if (u_stub.executed.size() != 0) begin
+      fail($sformatf("%s: %0d commands taken", name, u_stub.executed.size()));
+    end
+    u_stub.executed.delete();
+    u_stub.executed_time.delete();
+    check_read(CONTROL);
+    check_read(FLAGS);
+    check_read(addr);
+  endtask
+
+  // A request that waits while cfg_clk is stopped and the core resets is
+  // served after the clear once cfg_clk runs again
+  task automatic paused_request_case(input int kind);
+    string       name;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [31:0] response;
+    bit          completed;
+    logic [7:0]  queued;
+    logic [7:0]  signature;
+
+    name      = $sformatf("request kind %0d waiting through a core reset with cfg_clk stopped", kind);
+    signature = {2'd2, 6'($urandom % CONTEXTS)};
+    if (kind == 0) begin
+      addr = COMMAND;
+      data = {22'd0, signature[7:6], 2'd0, signature[5:0]};
+      queued = {2'd1, 6'($urandom % CONTEXTS)};
+      take_percent = 0;
+      write(COMMAND, {22'd0, queued[7:6], 2'd0, queued[5:0]});
+    end else begin
+      addr = RANK + 12'($urandom % CONTEXTS);
+      data = {29'd0, 3'($urandom_range(1, 3))};
+    end
+    u_stub.executed.delete();
+    u_stub.executed_time.delete();
+
+    fork
+      transfer(1'b1, addr, data, response, completed);
+      begin
+        @(posedge xfer_req);
+        cfg_clk_running = 1'b0;
+        clk_step();
+        rst_n = 1'b0;
+        repeat (4) clk_step();
+        rst_n = 1'b1;
+        repeat (300) clk_step();
+        take_percent = 100;
+        cfg_clk_running = 1'b1;
+      end
+    join
+    model_reset();
+    if (!completed || (response != 32'd0)) begin
+      fail($sformatf("%s: completed %0d with 0x%08h", name, completed, response));
+    end else if (ack_at_reset) begin
+      answered_before_reset++;
+    end else begin
+      served_after_clear++;
+      check_after_clear(name);
+      model_write(addr, data);
+    end
+    if (kind == 0) begin
+      check_command_once(name, signature, ack_at_reset, !ack_at_reset);
+    end else begin
+      check_read(addr);
+    end
+    take_percent = 40;
   endtask
 
   // random start state for the reset cases
@@ -991,26 +1302,88 @@ module pwg_registers_tb;
     check_everything();
 
     // core reset alone at every clk offset of a transfer
-    for (int kind = 0; kind < 4; kind++) begin
+    for (int kind = 0; kind < 5; kind++) begin
       for (int offset = 0; offset < 44; offset++) begin
         scramble();
-        core_reset_case(kind, offset, 1'b0);
+        core_reset_case(kind, offset, 4 + (offset % 7), 1'b0, 1'b0);
+      end
+    end
+
+    // core reset at every clk offset around the core's answer
+    for (int kind = 0; kind < 5; kind++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        scramble();
+        core_reset_case(kind, offset, 4, 1'b0, 1'b1);
+        scramble();
+        core_reset_case(kind, offset, 8, 1'b0, 1'b1);
       end
     end
 
     // both resets together
-    for (int kind = 0; kind < 4; kind++) begin
+    for (int kind = 0; kind < 5; kind++) begin
       for (int offset = 0; offset < 44; offset += 3) begin
         scramble();
-        core_reset_case(kind, offset, 1'b1);
+        core_reset_case(kind, offset, 4, 1'b1, 1'b0);
       end
     end
     check_everything();
 
+    // a read of CONTROL raised 4 cycles into a reset of 5, and at every other
+    // point of the reset and the start of the clear
+    for (int raise_after = 0; raise_after < 14; raise_after++) begin
+      for (int align = 0; align < 4; align++) begin
+        write(CONTROL, 32'h0000_0171);
+        request_in_reset(1'b0, CONTROL, 32'd0, 5, raise_after, align);
+        check_read(CONTROL);
+      end
+    end
+
+    // writes of RANK[5] = 3 and of CONTROL raised 0 to 13 cycles after rst_n
+    // fell in a reset of 8
+    for (int raise_after = 0; raise_after < 14; raise_after++) begin
+      for (int align = 0; align < 4; align++) begin
+        write(RANK + 12'd5, 32'd2);
+        request_in_reset(1'b1, RANK + 12'd5, 32'd3, 8, raise_after, align);
+        check_read(RANK + 12'd5);
+        write(CONTROL, 32'h0000_0171);
+        request_in_reset(1'b1, CONTROL, 32'h0003_0561, 8, raise_after, align);
+        check_read(CONTROL);
+      end
+    end
+
+    // requests raised around the end of the clear
+    for (int raise_after = 236; raise_after < 252; raise_after++) begin
+      request_in_reset(1'b1, RANK + 12'($urandom % CONTEXTS), 32'($urandom_range(1, 4)), 4, raise_after, raise_after % 4);
+      check_everything();
+    end
+
+    // a COMMAND write waiting on a full queue, met by a reset of 4 to 10
+    for (int reset_cycles = 4; reset_cycles <= 10; reset_cycles++) begin
+      for (int delay = 0; delay < 3; delay++) begin
+        command_in_reset(reset_cycles, delay);
+      end
+    end
+
+    // a request waiting while cfg_clk is stopped, met by a core reset
+    for (int i = 0; i < 6; i++) begin
+      paused_request_case(i % 2);
+    end
+
+    // levels left by the power-up state: cfg_clk started late, or running
+    // with the port not yet reset, each with a core reset alone first
+    for (int i = 0; i < 40; i++) begin
+      stale_level_case(i[0], (i < 20) ? 20 * i : $urandom_range(0, 400));
+    end
+    check_everything();
+
+    $display("CYCLES after_clear_read  cfg_clk %0.1f", after_clear_read);
+    $display("CYCLES after_clear_write cfg_clk %0.1f", after_clear_write);
+
     if (u_stub.errors != 0) begin
       errors += u_stub.errors;
     end
-    $display("%0d errors, %0d reads granted, %0d accesses aborted by a core reset", errors, u_stub.grants, aborted_accesses);
+    $display("%0d errors, %0d reads granted, requests met by a core reset: %0d answered before it, %0d served after the clear",
+             errors, u_stub.grants, answered_before_reset, served_after_clear);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin

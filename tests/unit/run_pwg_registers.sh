@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/unit/pwg_registers
+build=${UNIT_BUILD:-build/unit/pwg_registers}
 mkdir -p "$build"
 
 # The random cfg_clk phase may be zero
@@ -24,7 +24,7 @@ status=0
 for seed in 1 2 3 4 5; do
   log="$build/seed_$seed.log"
   "$build/obj_dir/pwg_registers_tb" +verilator+seed+"$seed" +seed="$seed" > "$log" 2>&1 || true
-  grep -E "^(seed|CYCLES|ERROR)" "$log" | head -40
+  grep -m 40 -E "^(seed|CYCLES|ERROR)" "$log" || true
   if ! grep -q "^UNIT PASS" "$log"; then
     status=1
   fi
