@@ -38,9 +38,11 @@ tests by their file under ``tests/unit``, and model tests by
        root to zero or gives parallel layers.
      - high
      - Per-compute shift from the largest diagonal entry before rounding to
-       18 bits, column normalization in the QR, and a floor on the squared
-       norm with a per-layer flag.
-     - ``test=extremes``, ``model/test_model.py``
+       18 bits, column normalization in the QR, a floor on the squared norm
+       with a per-layer flag, and a second round of projections in pass 4,
+       so that a nearly dependent column is floored or leaves orthogonal.
+     - ``test=extremes``, the bench's orthonormality check on every result,
+       ``tests/unit/pwg_qr_tb.sv``, ``model/test_model.py``
    * - 4
      - Rounding at the top of a format overflows: 2^31-1 rounds to +131,072 in
        18 bits, conjugating -131,072 wraps, Q of +1.0 rounds to 32,768, and
@@ -88,8 +90,9 @@ tests by their file under ``tests/unit``, and model tests by
    * - 10
      - The cycle budget counted too few lost reads.
      - low
-     - Budget recomputed with retries, about 1,215 cycles from trigger to last
-       layer.
+     - Budget recomputed with lost reads, 1,095 cycles from the start of the
+       triggering job to the last layer, or 1,326 with restarts in every
+       pass.
      - ``test=workload`` (``context_cycles``)
    * - 11
      - The first outline was off the site and row grid and missed 54%.

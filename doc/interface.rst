@@ -236,7 +236,9 @@ with a value outside 1 to 4, or with c from 48 to 63, does nothing and sets
 ``BAD_RANK``. A write of ``COUNT[c]`` for c from 48 to 63 does nothing.
 ``RANK[c]`` and ``COUNT[c]`` read as zero for c from 48 to 63. The
 ``FLOOR`` flag of layer l is set when layer l of some context left as zero
-because its column fell below the QR floor in the fourth pass.
+because its column fell below the QR floor in the fourth pass. The flag of a
+context's last layer is set in the same cycle as ``RESULTS`` counts the
+context.
 
 A command waits in a one-entry queue until the updater takes it. A write of
 ``COMMAND`` is acknowledged once the command is in the queue, so a second

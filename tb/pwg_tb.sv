@@ -238,6 +238,7 @@ module pwg_tb;
     inputs_applied = 1'b1;
     results_pending.delete();
     expected_results.delete();
+    leaving_count = 0;
   endfunction
 
   initial begin
@@ -340,6 +341,62 @@ module pwg_tb;
   bit     weight_unexpected_reported = 1'b0;
   longint weight_held_cycles = 0;
 
+  // Layers of the context on the weight port so far, for the orthonormality
+  // check. Inner products are in units of 32,768^2, and a floored layer is zero.
+  localparam real UNIT_NORM = 1073741824.0;
+  localparam real ORTHONORMAL_LIMIT = 0.01;
+
+  logic [255:0] leaving_layers [4];
+  logic [5:0]   leaving_context = '0;
+  int           leaving_count = 0;
+  int           orthonormal_pairs = 0;
+  int           orthonormal_layers = 0;
+  real          worst_inner_product = 0.0;
+  real          worst_norm_error = 0.0;
+
+  function automatic real inner_product_magnitude(logic [255:0] a, logic [255:0] b);
+    real re;
+    real im;
+    re = 0.0;
+    im = 0.0;
+    for (int p = 0; p < 8; p++) begin
+      re += real'(component_real(a, p)) * component_real(b, p) + real'(component_imag(a, p)) * component_imag(b, p);
+      im += real'(component_real(a, p)) * component_imag(b, p) - real'(component_imag(a, p)) * component_real(b, p);
+    end
+    return $sqrt(re * re + im * im) / UNIT_NORM;
+  endfunction
+
+  function automatic void check_orthonormal(logic [5:0] context_id, logic [1:0] layer, logic [255:0] data);
+    real magnitude;
+    real norm_error;
+    if (layer == 0 || context_id != leaving_context) begin
+      leaving_count = 0;
+      leaving_context = context_id;
+    end
+    if (data != '0) begin
+      orthonormal_layers++;
+      norm_error = inner_product_magnitude(data, data) - 1.0;
+      norm_error = norm_error < 0.0 ? -norm_error : norm_error;
+      worst_norm_error = norm_error > worst_norm_error ? norm_error : worst_norm_error;
+      if (norm_error > ORTHONORMAL_LIMIT) begin
+        error($sformatf("layer %0d of context %0d has a squared norm %0.4f from 1", layer, context_id, norm_error));
+      end
+      for (int m = 0; m < leaving_count && m < int'(layer); m++) begin
+        if (leaving_layers[m] != '0) begin
+          orthonormal_pairs++;
+          magnitude = inner_product_magnitude(leaving_layers[m], data);
+          worst_inner_product = magnitude > worst_inner_product ? magnitude : worst_inner_product;
+          if (magnitude > ORTHONORMAL_LIMIT) begin
+            error($sformatf("layers %0d and %0d of context %0d have an inner product of magnitude %0.4f",
+                            m, layer, context_id, magnitude));
+          end
+        end
+      end
+    end
+    leaving_layers[layer] = data;
+    leaving_count = int'(layer) + 1;
+  endfunction
+
   function automatic void take_beat(logic [5:0] context_id, logic [1:0] layer, logic [255:0] data);
     result_t result;
     beats_taken++;
@@ -353,6 +410,13 @@ module pwg_tb;
                       context_id, layer, result.context_id, result.next_layer));
     end else if (result.check_data) begin
       compare_beat(result, context_id, layer, data);
+    end else begin
+      result.floors[layer] = data == '0;
+    end
+
+    // a FLOOR flag rises when its zero layer leaves
+    if (result.floors[layer]) begin
+      tracked_flags |= 32'h1 << (FLAG_FLOOR_SHIFT + int'(layer));
     end
     if (result.next_layer == 0) begin
       result.first_cycle = cycle;
@@ -361,7 +425,6 @@ module pwg_tb;
     if (result.next_layer >= result.rank) begin
       result.finish_cycle = cycle;
       results_done.push_back(result);
-      tracked_flags |= 32'(result.floors) << FLAG_FLOOR_SHIFT;
       tracked_results++;
       void'(results_pending.pop_front());
     end else begin
@@ -385,6 +448,7 @@ module pwg_tb;
   bit     type2_taken = 1'b0;
   int     weight_ready_percent = 100;
   int     weight_stall_remaining = 0;
+  bit     weight_hold = 1'b0;
 
   // monitor
   always @(posedge clk) begin
@@ -401,6 +465,9 @@ module pwg_tb;
       weight_unexpected_reported = 1'b1;
     end
     // the protocol checks judge the port in reset and clear
+    if (weight_valid && weight_ready && !core_quiet) begin
+      check_orthonormal(weight_context, weight_layer, weight_data);
+    end
     if (weight_valid && weight_ready && !core_quiet && free_order) begin
       collected.push_back('{weight_context, weight_layer, weight_data});
       beats_taken++;
@@ -449,7 +516,9 @@ module pwg_tb;
     end
 
     // random ready with occasional long stalls
-    if (weight_ready_percent >= 100) begin
+    if (weight_hold) begin
+      weight_ready = 1'b0;
+    end else if (weight_ready_percent >= 100) begin
       weight_ready = 1'b1;
     end else if (weight_stall_remaining != 0) begin
       weight_stall_remaining--;
@@ -538,12 +607,23 @@ module pwg_tb;
   logic [31:0] config_request_data = '0;
   logic [31:0] config_reply_data = '0;
   bit          config_reply_completed = 1'b0;
-  realtime     config_raise_time = 0.0;
+  bit          config_reply_in_reset = 1'b0;
   realtime     core_reset_time = 0.0;
+  realtime     core_release_time = 0.0;
+  realtime     config_raise_time = 0.0;
+  realtime     config_ack_time = 0.0;
   longint      config_ack_cycle = 0;
 
   task automatic config_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                                output logic [31:0] read_data, output bit completed);
+    bit in_reset;
+    config_access_timed(write, address, data, read_data, completed, in_reset);
+  endtask
+
+  // in_reset tells that cfg_ack rose while the core was in reset or in its
+  // post-reset clear, so the core had answered before the reset acted.
+  task automatic config_access_timed(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                     output logic [31:0] read_data, output bit completed, output bit in_reset);
     while (config_claimed) begin
       @(negedge cfg_clk);
     end
@@ -555,6 +635,7 @@ module pwg_tb;
     wait (!config_pending);
     read_data = config_reply_data;
     completed = config_reply_completed;
+    in_reset = config_reply_in_reset;
     config_claimed = 1'b0;
   endtask
 
@@ -562,15 +643,17 @@ module pwg_tb;
     forever begin
       wait (config_pending);
       if ($realtime != config_fall_time) @(negedge cfg_clk);
-      config_transfer(config_request_write, config_request_address, config_request_data, config_reply_data, config_reply_completed);
+      config_transfer(config_request_write, config_request_address, config_request_data, config_reply_data, config_reply_completed,
+                      config_reply_in_reset);
       config_pending = 1'b0;
     end
   end
 
   task automatic config_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                                 output logic [31:0] read_data, output bit completed);
+                                 output logic [31:0] read_data, output bit completed, output bit in_reset);
     int waited;
     completed = 1'b0;
+    in_reset = 1'b0;
     read_data = '0;
 
     waited = 0;
@@ -611,6 +694,8 @@ module pwg_tb;
     end while (!cfg_ack);
 
     config_ack_cycle = cycle;
+    config_ack_time = $realtime;
+    in_reset = core_quiet || !rst_n;
     read_data = cfg_rdata;
     cfg_req = 1'b0;
 
@@ -659,13 +744,16 @@ module pwg_tb;
     end
   endfunction
 
+  // A write acknowledged in a core reset or its clear took effect before the
+  // reset, which then undid it.
   task automatic config_write(logic [11:0] address, logic [31:0] data);
     logic [31:0] read_data;
     bit completed;
-    config_access(1'b1, address, data, read_data, completed);
+    bit in_reset;
+    config_access_timed(1'b1, address, data, read_data, completed, in_reset);
     if (!completed) begin
       error($sformatf("write of 0x%08h to 0x%03h did not complete", data, address));
-    end else begin
+    end else if (!in_reset) begin
       track_write(address, data);
     end
   endtask
@@ -681,20 +769,6 @@ module pwg_tb;
   task automatic config_check(logic [11:0] address, logic [31:0] expected, string name = "");
     logic [31:0] data;
     config_read(address, data);
-    if (data !== expected) begin
-      error($sformatf("read of %s (0x%03h) returned 0x%08h, expected 0x%08h", name, address, data, expected));
-    end
-  endtask
-
-  // A request raised before a core reset has crossed to the register port
-  // completes with zero and no effect, and the fabric retries it.
-  task automatic config_check_after_reset(logic [11:0] address, logic [31:0] expected, string name);
-    logic [31:0] data;
-    config_read(address, data);
-    if (data == '0 && config_raise_time - core_reset_time < RESET_CROSSING_NS) begin
-      $display("read of %s answered with zero in the reset, retried", name);
-      config_read(address, data);
-    end
     if (data !== expected) begin
       error($sformatf("read of %s (0x%03h) returned 0x%08h, expected 0x%08h", name, address, data, expected));
     end
@@ -751,6 +825,7 @@ module pwg_tb;
     weight_unexpected_reported = 1'b0;
     repeat (cycles - 1) @(negedge clk);
     rst_n = 1'b1;
+    core_release_time = $realtime;
   endtask
 
   task automatic config_reset(int cycles);
@@ -791,6 +866,8 @@ module pwg_tb;
     end
     $display("%0d weight beats in %0d results, %0d cycles with a beat held by weight_ready",
              beats_taken, results_done.size(), weight_held_cycles);
+    $display("orthonormality: %0d layers and %0d pairs, worst squared norm error %0.5f, worst inner product %0.5f",
+             orthonormal_layers, orthonormal_pairs, worst_norm_error, worst_inner_product);
     total = errors + protocol_failures;
     $display("run %s: %0d cycles, %0d errors, %0d protocol failures", test_name, cycle, errors, protocol_failures);
     if (total == 0) begin
@@ -1061,18 +1138,18 @@ module pwg_tb;
     logic [31:0] data;
     logic [31:0] earlier;
     bit completed;
+    bit in_reset;
     bit request_done;
+    realtime ack_time;
     earlier = tracked_control;
     request_done = 1'b0;
     $display("%s reset %0d cycles into a read of CONTROL, cycle %0d", pick(both, "both", "core"), offset, cycle);
     fork
       begin
-        config_access(1'b0, ADDRESS_CONTROL, '0, data, completed);
+        config_access_timed(1'b0, ADDRESS_CONTROL, '0, data, completed, in_reset);
+        ack_time = config_ack_time;
         if (!both && !completed) begin
           error("read in flight at a core reset never completed");
-        end
-        if (completed && data !== earlier && data !== '0) begin
-          error($sformatf("read in flight at a core reset returned 0x%08h, neither 0x%08h nor zero", data, earlier));
         end
         request_done = 1'b1;
       end
@@ -1096,7 +1173,7 @@ module pwg_tb;
           begin
             if (both) begin
               config_reset(CONFIG_RESET_CYCLES);
-              config_check_after_reset(ADDRESS_CONTROL, CONTROL_RESET, "CONTROL in the first cycle after both resets");
+              config_check(ADDRESS_CONTROL, CONTROL_RESET, "CONTROL in the first cycle after both resets");
             end
           end
         join
@@ -1104,13 +1181,60 @@ module pwg_tb;
           while (!request_done) begin
             @(negedge cfg_clk);
           end
-          config_check_after_reset(ADDRESS_CONTROL, CONTROL_RESET, "CONTROL in the first cycle after the core reset");
+          config_check(ADDRESS_CONTROL, CONTROL_RESET, "CONTROL in the first cycle after the core reset");
         end
       end
     join
+    if (completed) begin
+      check_read_across_reset(in_reset || ack_time < core_reset_time, data, earlier, CONTROL_RESET,
+                              $sformatf("read of CONTROL with a core reset %0d cycles in", offset));
+    end
     wait_clear();
     check_reset_values("after the reset");
   endtask
+
+  // A read that the core answered before its reset returns its own data. Any
+  // other is served after the clear and returns the value after the clear.
+  function automatic void check_read_across_reset(bit answered, logic [31:0] data, logic [31:0] earlier,
+                                                  logic [31:0] cleared, string name);
+    if (answered && data !== earlier) begin
+      error($sformatf("%s was acknowledged before the clear ended with 0x%08h, not its own data 0x%08h",
+                      name, data, earlier));
+    end
+    if (!answered && data !== cleared) begin
+      error($sformatf("%s was served after the clear with 0x%08h, not the value 0x%08h after the clear",
+                      name, data, cleared));
+    end
+  endfunction
+
+  // The core has not answered a request whose undisturbed cfg_ack would rise
+  // 4 or more cfg_clk cycles after the second clk edge that samples rst_n low.
+  // The bench raises cfg_req and sees cfg_ack half a cfg_clk cycle after the
+  // edges that the port samples them on.
+  function automatic bit unanswered_at_reset(realtime raise_time, realtime undisturbed_ns);
+    realtime reset_edge;
+    reset_edge = core_reset_time + 1.5 * clock_period_ns;
+    return raise_time + undisturbed_ns - CONFIG_PERIOD_NS / 2.0 - reset_edge >= 4.0 * CONFIG_PERIOD_NS + 0.1;
+  endfunction
+
+  // A request served after a core reset completes within 5 cfg_clk cycles of
+  // the end of the clear, or within 11 for a write, which the core may hand
+  // back to the register port once. Reads, register writes and commands are
+  // counted apart.
+  real served_latest [3] = '{0.0, 0.0, 0.0};
+
+  function automatic void check_served_in_time(bit write, logic [11:0] address, realtime ack_time, string name);
+    realtime clear_end;
+    real     late;
+    int      kind;
+    clear_end = core_release_time + (0.5 + CLEAR_CYCLES) * clock_period_ns;
+    late = (ack_time - CONFIG_PERIOD_NS / 2.0 - clear_end) / CONFIG_PERIOD_NS;
+    if (late > (write ? 11.0 : 5.0) + 0.05) begin
+      error($sformatf("%s was served %0.2f cfg_clk cycles after the clear ended, over %0d", name, late, write ? 11 : 5));
+    end
+    kind = !write ? 0 : address == ADDRESS_COMMAND ? 2 : 1;
+    served_latest[kind] = late > served_latest[kind] ? late : served_latest[kind];
+  endfunction
 
   // Register port reset while the core streams, at offset cfg_clk cycles
   // into a transfer, then a read of another register in the first cycle.
@@ -1171,71 +1295,240 @@ module pwg_tb;
     join
   endtask
 
-  // Core reset, or both resets, in each core cycle of a register transfer
+  // Core reset, or both resets, in each core cycle of a read, a write and a
+  // compute command. A request that the core answered before the reset acted
+  // keeps its own data, and the reset then undoes its effect. Any other is
+  // served after the clear and takes effect then, unless a register port
+  // reset abandoned it. When cfg_ack rose tells which of the two a trial met.
   task automatic sweep_core_reset(bit both, int cycles);
     logic [31:0] data;
+    logic [31:0] request_data;
+    logic [11:0] request_address;
     logic [255:0] h;
     bit completed;
-    int kind;
+    bit in_reset;
+    bit answered;
+    bit served;
+    realtime ack_time;
+    realtime raise_time;
+    realtime undisturbed_ns;
     int answer_cycles;
+    int first_answered [3];
+    string name;
+    first_answered = '{-1, -1, -1};
     for (int offset = 0; offset < cycles; offset++) begin
-      kind = offset % 3;
-      config_write(ADDRESS_CONTROL, control_word(1'b1, 0, 0, 0));
-      config_write(ADDRESS_COUNT + 7, 32'h5A);
-      measure_read_cycles(ADDRESS_COUNT + 7, answer_cycles);
-      fork
-        begin
-          case (kind)
-            0: config_access(1'b0, ADDRESS_COUNT + 7, '0, data, completed);
-            1: config_access(1'b1, ADDRESS_COUNT + 7, 32'h33, data, completed);
-            default: config_access(1'b1, ADDRESS_COMMAND, command_word(OPERATION_COMPUTE, 7), data, completed);
-          endcase
-          if (!both && !completed) begin
-            error($sformatf("request in flight at a core reset %0d cycles in never completed", offset));
+      for (int kind = 0; kind < 3; kind++) begin
+        case (kind)
+          0: begin
+            name = "read of RANK[7]";
+            request_address = ADDRESS_RANK + 7;
+            request_data = '0;
           end
-          if (kind == 0 && completed && data !== 32'h5A && data !== '0) begin
-            error($sformatf("read of COUNT[7] with a core reset %0d cycles in returned 0x%08h", offset, data));
+          1: begin
+            name = "write of RANK[7]";
+            request_address = ADDRESS_RANK + 7;
+            request_data = 32'd3;
           end
-
-          // The core answers at least two cfg_clk cycles before cfg_ack rises,
-          // so a reset that acts from 8 to 3 cycles before cfg_ack would have
-          // risen meets a read that the core has answered, and its data must come back.
-          if (!both && kind == 0 && offset >= answer_cycles - 8 && offset <= answer_cycles - 3 && data !== 32'h5A) begin
-            error($sformatf("read of COUNT[7] answered before a core reset %0d cycles in (cfg_ack after %0d) returned 0x%08h",
-                            offset, answer_cycles, data));
+          default: begin
+            name = "compute command";
+            request_address = ADDRESS_COMMAND;
+            request_data = command_word(OPERATION_COMPUTE, 7);
           end
+        endcase
+        config_write(ADDRESS_CONTROL, control_word(1'b1, 0, 0, 0));
+        config_write(ADDRESS_COUNT + 7, 32'h5A);
+        config_write(ADDRESS_RANK + 7, 32'd2);
+        undisturbed_ns = config_ack_time - config_raise_time;
+        if (kind == 0) begin
+          measure_read_cycles(ADDRESS_RANK + 7, answer_cycles);
+          undisturbed_ns = config_ack_time - config_raise_time;
         end
-        begin
-          wait_request_raised();
-          wait_cycles(offset);
-          fork
-            core_reset(CORE_RESET_CYCLES);
-            if (both) begin
-              config_reset(CONFIG_RESET_CYCLES);
-            end
-          join
-          config_check_after_reset(ADDRESS_CONTROL, CONTROL_RESET, $sformatf("CONTROL read first after a reset %0d cycles into a transfer", offset));
+        fork
+          begin
+            config_access_timed(kind != 0, request_address, request_data, data, completed, in_reset);
+            ack_time = config_ack_time;
+          end
+          begin
+            wait_request_raised();
+            raise_time = config_raise_time;
+            wait_cycles(offset);
+            fork
+              core_reset(CORE_RESET_CYCLES);
+              if (both) begin
+                config_reset(CONFIG_RESET_CYCLES);
+              end
+            join
+            config_check(ADDRESS_CONTROL, CONTROL_RESET, $sformatf("CONTROL read first after a reset %0d cycles into a %s", offset, name));
+          end
+        join
+        answered = completed && (in_reset || ack_time < core_reset_time);
+        served = completed && !answered;
+        if (!both && !completed) begin
+          error($sformatf("%s in flight at a core reset %0d cycles in never completed", name, offset));
         end
-      join
 
-      // the command and the writes are gone, and the port starts afresh
-      wait_clear();
-      config_check(ADDRESS_COUNT + 7, '0, $sformatf("COUNT[7] after a reset %0d cycles into a transfer", offset));
-      config_check(ADDRESS_CONTROL, CONTROL_RESET, $sformatf("CONTROL after a reset %0d cycles into a transfer", offset));
-      config_check(ADDRESS_RESULTS, '0, $sformatf("RESULTS after a reset %0d cycles into a transfer", offset));
+        // The core sees a request no sooner than three clk edges after the
+        // port samples it, while a reset 0 or 1 cycles in acts by then.
+        if (!both && offset <= 1 && answered) begin
+          error($sformatf("%s met by a core reset %0d cycles in was acknowledged before the clear ended, before the core could answer it",
+                          name, offset));
+        end
+        // the compute command may wait longer than a register write, so it has no undisturbed time
+        if (!both && kind != 2 && answered && unanswered_at_reset(raise_time, undisturbed_ns)) begin
+          error($sformatf("%s met by a core reset %0d cycles in was acknowledged before the clear ended, though its cfg_ack was due %0.2f cfg_clk cycles after the reset acted",
+                          name, offset, (raise_time + undisturbed_ns - CONFIG_PERIOD_NS / 2.0 - core_reset_time - 1.5 * clock_period_ns) / CONFIG_PERIOD_NS));
+        end
+        if (served) begin
+          check_served_in_time(kind != 0, request_address, ack_time, $sformatf("%s met by a core reset %0d cycles in", name, offset));
+        end
+        if (answered && first_answered[kind] < 0) begin
+          first_answered[kind] = offset;
+        end
+        if (!answered && first_answered[kind] >= 0) begin
+          error($sformatf("%s met by a core reset %0d cycles in was not answered before it, though one %0d cycles in was",
+                          name, offset, first_answered[kind]));
+        end
+        if (kind == 0 && completed) begin
+          check_read_across_reset(answered, data, 32'd2, 32'd4, $sformatf("%s with a core reset %0d cycles in", name, offset));
+        end
 
-      // a snapshot with k = 0 from the cleared state leaves its outer product
-      config_write(ADDRESS_CONTROL, control_word(1'b1, 0, 0, 0));
-      h = random_vector(32768);
-      offer(PORT_SNAPSHOT, 7, 0, h);
-      wait_applied();
-      foreach (check_entries[n]) begin
-        logic [63:0] expected;
-        expected = outer_product_entry(h, check_entries[n]);
-        config_check(covariance_address(7, check_entries[n], 0), expected[31:0], $sformatf("entry %0d of context 7", check_entries[n]));
-        config_check(covariance_address(7, check_entries[n], 1), expected[63:32], $sformatf("entry %0d of context 7", check_entries[n]));
+        // The core answers at least two cfg_clk cycles before cfg_ack rises,
+        // so a reset that acts from 8 to 3 cycles before cfg_ack would have
+        // risen meets a read that the core has answered, and its data must come back.
+        if (!both && kind == 0 && offset >= answer_cycles - 8 && offset <= answer_cycles - 3 && !(answered && data === 32'd2)) begin
+          error($sformatf("read of RANK[7] answered before a core reset %0d cycles in (cfg_ack after %0d) returned 0x%08h %s",
+                          offset, answer_cycles, data, pick(answered, "before the clear ended", "after the clear")));
+        end
+
+        // a request served after the clear takes effect
+        if (served && kind != 0) begin
+          if (kind == 2) begin
+            expect_zero_result(7, tracked_rank[7]);
+          end
+          track_write(request_address, request_data);
+        end
+        if (served && kind == 2) begin
+          wait_results();
+          check_flags($sformatf("after a compute command served after a core reset %0d cycles in", offset));
+        end
+        wait_clear();
+        config_check(ADDRESS_COUNT + 7, '0, $sformatf("COUNT[7] after a reset %0d cycles into a %s", offset, name));
+        config_check(ADDRESS_RANK + 7, 32'(tracked_rank[7]), $sformatf("RANK[7] after a reset %0d cycles into a %s", offset, name));
+        config_check(ADDRESS_CONTROL, CONTROL_RESET, $sformatf("CONTROL after a reset %0d cycles into a %s", offset, name));
+        config_check(ADDRESS_RESULTS, tracked_results, $sformatf("RESULTS after a reset %0d cycles into a %s", offset, name));
+
+        // a snapshot with k = 0 from the cleared state leaves its outer product
+        config_write(ADDRESS_CONTROL, control_word(1'b1, 0, 0, 0));
+        h = random_vector(32768);
+        offer(PORT_SNAPSHOT, 7, 0, h);
+        wait_applied();
+        foreach (check_entries[n]) begin
+          logic [63:0] expected;
+          expected = outer_product_entry(h, check_entries[n]);
+          config_check(covariance_address(7, check_entries[n], 0), expected[31:0], $sformatf("entry %0d of context 7", check_entries[n]));
+          config_check(covariance_address(7, check_entries[n], 1), expected[63:32], $sformatf("entry %0d of context 7", check_entries[n]));
+        end
       end
     end
+    $display("%s reset in the first %0d cycles of a request: answered before it from %0d cycles in for a read, %0d for a write, %0d for a command",
+             pick(both, "both", "core"), cycles, first_answered[0], first_answered[1], first_answered[2]);
+    $display("requests served after the clear: a read within %0.2f cfg_clk cycles of its end, a register write within %0.2f, a command within %0.2f",
+             served_latest[0], served_latest[1], served_latest[2]);
+  endtask
+
+  // A request raised a given number of clk cycles after rst_n falls, on
+  // the next cfg_clk edge, in a core reset of a given length
+  task automatic access_in_core_reset(int length, int delay, bit write, logic [11:0] address, logic [31:0] data,
+                                      output logic [31:0] read_data, output bit served);
+    bit completed;
+    bit in_reset;
+    fork
+      core_reset(length);
+      begin
+        wait (!rst_n);
+        wait_cycles(delay);
+        config_access_timed(write, address, data, read_data, completed, in_reset);
+      end
+    join
+    served = completed && !in_reset;
+    if (!served) begin
+      error($sformatf("%s 0x%03h raised %0d cycles into a core reset of %0d was %s",
+                      pick(write, "write of", "read of"), address, delay, length,
+                      pick(completed, $sformatf("acknowledged before the clear ended, with 0x%08h", read_data), "never acknowledged")));
+      return;
+    end
+    check_served_in_time(write, address, config_ack_time, $sformatf("%s 0x%03h raised %0d cycles into a core reset", pick(write, "write of", "read of"), address, delay));
+    if (write) begin
+      track_write(address, data);
+    end
+  endtask
+
+  // Requests raised in a core reset or its clear, and a command that waits at
+  // the register port when the reset comes, are served after the clear.
+  task automatic requests_in_core_reset();
+    logic [31:0] data;
+    bit completed;
+    bit in_reset;
+    bit served;
+
+    // a read of CONTROL raised 1 to 4 cycles into a reset of 5, on the next cfg_clk edge
+    for (int delay = 1; delay <= 4; delay++) begin
+      config_write(ADDRESS_CONTROL, control_word(1'b1, 7, 1, 0));
+      config_check(ADDRESS_CONTROL, 32'h0000_0171, "CONTROL before a core reset");
+      access_in_core_reset(5, delay, 1'b0, ADDRESS_CONTROL, '0, data, served);
+      if (served && data !== CONTROL_RESET) begin
+        error($sformatf("read of CONTROL raised %0d cycles into a core reset returned 0x%08h, expected 0x%08h", delay, data, CONTROL_RESET));
+      end
+      wait_clear();
+    end
+
+    for (int delay = 1; delay <= 8; delay++) begin
+      config_write(ADDRESS_RANK + 5, 32'd2);
+      access_in_core_reset(8, delay, 1'b1, ADDRESS_RANK + 5, 32'd3, data, served);
+      wait_clear();
+      config_check(ADDRESS_RANK + 5, 32'd3, $sformatf("RANK[5] after its write raised %0d cycles into a core reset", delay));
+    end
+
+    access_in_core_reset(8, 2, 1'b1, ADDRESS_CONTROL, control_word(1'b1, 7, 1, 0), data, served);
+    wait_clear();
+    config_check(ADDRESS_CONTROL, 32'h0000_0171, "CONTROL after its write raised 2 cycles into a core reset");
+    config_write(ADDRESS_CONTROL, CONTROL_RESET);
+
+    // Three computes take the shadow slots and hold their layers, a fourth
+    // waits in the command queue and a fifth at the register port.
+    for (int length = CORE_RESET_CYCLES; length <= 10; length++) begin
+      weight_hold = 1'b1;
+      for (int c = 40; c < 44; c++) begin
+        expect_zero_result(6'(c), tracked_rank[c]);
+        config_write(ADDRESS_COMMAND, command_word(OPERATION_COMPUTE, c));
+      end
+      completed = 1'b0;
+      fork
+        config_access_timed(1'b1, ADDRESS_COMMAND, command_word(OPERATION_COMPUTE, 45), data, completed, in_reset);
+        begin
+          wait_request_raised();
+          wait_cycles(100);
+          if (completed) begin
+            error("a compute command behind a full command queue was acknowledged before a slot was free");
+          end
+          core_reset(length);
+          weight_hold = 1'b0;
+        end
+      join
+      if (!completed || in_reset) begin
+        error($sformatf("a compute command waiting at the register port through a core reset of %0d cycles was %s",
+                        length, pick(completed, "acknowledged before the clear ended", "never acknowledged")));
+      end else begin
+        check_served_in_time(1'b1, ADDRESS_COMMAND, config_ack_time, "compute command waiting at the register port through a core reset");
+        expect_zero_result(45, tracked_rank[45]);
+        track_write(ADDRESS_COMMAND, command_word(OPERATION_COMPUTE, 45));
+      end
+      wait_results();
+      check_flags($sformatf("after a compute command served after a core reset of %0d cycles", length));
+      check_counters($sformatf("after a compute command served after a core reset of %0d cycles", length));
+    end
+    $display("requests served after the clear: a read within %0.2f cfg_clk cycles of its end, a register write within %0.2f, a command within %0.2f",
+             served_latest[0], served_latest[1], served_latest[2]);
   endtask
 
   // Compute command in flight at a register port reset runs at most once
@@ -1355,12 +1648,94 @@ module pwg_tb;
     check_flags("after a compute of a cleared context");
   endtask
 
+  // A single snapshot with k = 0 leaves a rank-1 covariance, computed here at
+  // rank 4. The weight monitor checks that the layers that are not floored
+  // are orthonormal. This beam leaves a second column just above the floor.
+  task automatic rank_one_at_rank_four();
+    int re [8] = '{11212, 11207, 11210, 11205, 11205, 11212, 11205, 11206};
+    int im [8] = '{3, 3, 1, -1, 3, 1, 1, -1};
+    logic [255:0] h;
+    core_reset(CORE_RESET_CYCLES);
+    wait_clear();
+    config_write(ADDRESS_CONTROL, control_word(1'b1, 0, 0, 0));
+    h = vector_of(re, im);
+    offer(PORT_SNAPSHOT, 12, 0, h);
+    wait_applied();
+    foreach (check_entries[n]) begin
+      logic [63:0] expected;
+      expected = outer_product_entry(h, check_entries[n]);
+      config_check(covariance_address(12, check_entries[n], 0), expected[31:0], $sformatf("entry %0d of context 12", check_entries[n]));
+      config_check(covariance_address(12, check_entries[n], 1), expected[63:32], $sformatf("entry %0d of context 12", check_entries[n]));
+    end
+    config_write(ADDRESS_COMMAND, command_word(OPERATION_COMPUTE, 12));
+    wait_results();
+    if (results_done.size() == 0 || results_done[results_done.size() - 1].context_id != 12) begin
+      error("the compute of the rank-1 context left no result");
+    end else begin
+      $display("rank-1 context at rank 4: floored layers %b", results_done[results_done.size() - 1].floors);
+    end
+    check_flags("after the compute of a rank-1 context at rank 4");
+  endtask
+
+  // FLOOR[l] rises when a zero layer l leaves, so a write of one that lands
+  // while the layer waits on the port clears nothing.
+  task automatic floor_at_transfer();
+    logic [255:0] h;
+    core_reset(CORE_RESET_CYCLES);
+    wait_clear();
+    config_write(ADDRESS_CONTROL, control_word(1'b1, 0, 0, 0));
+    config_write(ADDRESS_RANK + 13, 32'd1);
+    weight_hold = 1'b1;
+    expect_zero_result(13, 1);
+    config_write(ADDRESS_COMMAND, command_word(OPERATION_COMPUTE, 13));
+    wait_weight_offered(13);
+    config_write(ADDRESS_FLAGS, 32'h100);
+    weight_hold = 1'b0;
+    wait_results();
+    config_check(ADDRESS_FLAGS, 32'h100, "FLAGS after FLOOR[0] was cleared while its zero layer waited on the port");
+
+    // The zero layer of context 15 computes while layer 0 of context 14
+    // waits on the port, and its flag must wait for its own transfer.
+    config_write(ADDRESS_FLAGS, 32'h0000_0F07);
+    h = random_vector(20000);
+    offer(PORT_SNAPSHOT, 14, 0, h);
+    wait_applied();
+    config_write(ADDRESS_RANK + 14, 32'd1);
+    config_write(ADDRESS_RANK + 15, 32'd1);
+    weight_hold = 1'b1;
+    config_write(ADDRESS_COMMAND, command_word(OPERATION_COMPUTE, 14));
+    expect_zero_result(15, 1);
+    config_write(ADDRESS_COMMAND, command_word(OPERATION_COMPUTE, 15));
+    wait_weight_offered(14);
+    wait_cycles(1500);
+    config_check(ADDRESS_FLAGS, '0, "FLAGS while a zero layer waits behind another context's layer");
+    weight_hold = 1'b0;
+    wait_results();
+    config_check(ADDRESS_FLAGS, 32'h100, "FLAGS after the zero layer left");
+    check_flags("after the zero layer left");
+  endtask
+
+  task automatic wait_weight_offered(int context_id, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!(weight_valid && weight_context == 6'(context_id) && weight_layer == 2'd0)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        error($sformatf("layer 0 of context %0d not offered within %0d cycles", context_id, limit));
+        return;
+      end
+    end
+  endtask
+
   task automatic test_extremes();
     watchdog_cycles = 40000;
     start_block();
     play_case("extremes");
     compute_after_clear(1, 3);
     compute_after_clear(8, 1);
+    rank_one_at_rank_four();
+    floor_at_transfer();
   endtask
 
   // A RANK write meets a triggering Type II vector, which is offered in each
@@ -1702,11 +2077,100 @@ module pwg_tb;
     end
   endtask
 
+  // Snapshots for contexts 48 to 63 arrive and are dropped on every cycle.
+  // A dropped Type II input and a valid one behind it must still go in
+  // acceptance order, ahead of the snapshots accepted after them.
+  localparam int DROP_STREAM_CYCLES = 1100;
+
+  task automatic dropped_against_stream();
+    logic [255:0] w;
+    logic [63:0]  expected;
+    logic [31:0]  data;
+    longint       accepted;
+    int           stream_remaining;
+    int           found;
+    int           log_start;
+
+    config_write(ADDRESS_RANK + 3, 32'd4);
+    config_write(ADDRESS_COMMAND, command_word(OPERATION_CLEAR, 3));
+    wait_cycles(80);
+    config_write(ADDRESS_FLAGS, 32'h0000_0F07);
+    config_write(ADDRESS_CONTROL, 32'h0000_0441);
+    w = random_vector(20000);
+    stream_remaining = DROP_STREAM_CYCLES;
+    fork
+      begin
+        while (stream_remaining > 0) begin
+          if (offers.size() < 2) begin
+            offer(PORT_SNAPSHOT, 48 + stream_remaining % 16, 0, random_vector(1000), 1'b1);
+          end
+          @(negedge clk);
+          stream_remaining--;
+        end
+      end
+      // The Type II inputs go straight to their port, so that a stall there
+      // never holds up the snapshot stream.
+      begin
+        wait_cycles(100);
+        log_start = accepted_log.size();
+        offer_now(PORT_TYPE2, 50, random_vector(1000));
+        while (type2_valid && stream_remaining > 0) begin
+          @(negedge clk);
+        end
+        offer_now(PORT_TYPE2, 3, w);
+        accepted = -1;
+        while (accepted < 0 && stream_remaining > 0) begin
+          @(negedge clk);
+          for (int i = log_start; i < accepted_log.size(); i++) begin
+            if (accepted_log[i].item.port == PORT_TYPE2 && accepted_log[i].item.context_id == 3) begin
+              accepted = accepted_log[i].accept_cycle;
+            end
+          end
+          log_start = accepted_log.size();
+        end
+        if (accepted < 0) begin
+          error("the Type II vector for context 3 was not accepted while dropped snapshots streamed");
+        end else begin
+          wait_cycles(60);
+          config_read(ADDRESS_TYPE2S, data);
+          if (data !== tracked_type2s) begin
+            error($sformatf("TYPE2S reads %0d, %0d cycles after a Type II vector behind a dropped one was accepted among dropped snapshots, expected %0d",
+                            data, cycle - accepted, tracked_type2s));
+          end
+          found = 0;
+          foreach (check_entries[n]) begin
+            expected = updated_entry('0, w, check_entries[n], 1'b1, 4);
+            config_read(covariance_address(3, check_entries[n], 0), data);
+            found += data == expected[31:0];
+            config_read(covariance_address(3, check_entries[n], 1), data);
+            found += data == expected[63:32];
+          end
+          if (found != 6) begin
+            error($sformatf("context 3 holds %0d of 6 sampled words of its Type II update, %0d cycles after the vector was accepted among dropped snapshots",
+                            found, cycle - accepted));
+          end
+          if (stream_remaining == 0) begin
+            error("the dropped snapshots stopped before the Type II vector was checked");
+          end
+        end
+      end
+    join
+    wait_applied();
+    check_counters("after a Type II vector among dropped snapshots");
+    check_flags("after a Type II vector among dropped snapshots");
+    foreach (check_entries[n]) begin
+      expected = updated_entry('0, w, check_entries[n], 1'b1, 4);
+      config_check(covariance_address(3, check_entries[n], 0), expected[31:0], $sformatf("entry %0d of context 3 after its Type II update", check_entries[n]));
+      config_check(covariance_address(3, check_entries[n], 1), expected[63:32], $sformatf("entry %0d of context 3 after its Type II update", check_entries[n]));
+    end
+  endtask
+
   task automatic test_illegal();
     watchdog_cycles = 60000;
     start_block();
     play_case("commands");
     illegal_contexts();
+    dropped_against_stream();
   endtask
 
   // A read of a covariance word during updates returns the entry before or
@@ -2015,19 +2479,20 @@ module pwg_tb;
   endtask
 
   task automatic test_resets_core();
-    watchdog_cycles = 100000;
+    watchdog_cycles = 250000;
     start_block();
     injections.push_back('{INJECT_CORE, $urandom_range(14, 30), $urandom_range(30)});
     play_case("basic");
     play_case("basic");
     sweep_core_reset(1'b0, 40);
+    requests_in_core_reset();
     core_reset(CORE_RESET_CYCLES);
     wait_clear();
     play_case("basic");
   endtask
 
   task automatic test_resets_both();
-    watchdog_cycles = 100000;
+    watchdog_cycles = 250000;
     start_block();
     injections.push_back('{INJECT_BOTH, $urandom_range(14, 30), $urandom_range(30)});
     play_case("basic");

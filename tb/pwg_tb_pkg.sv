@@ -35,10 +35,6 @@ package pwg_tb_pkg;
   localparam int CORE_RESET_CYCLES   = 4;
   localparam int CONFIG_RESET_CYCLES = 2;
 
-  // A core reset reaches the register port about two cfg_clk cycles after
-  // rst_n falls. The bench allows four.
-  localparam real RESET_CROSSING_NS = 4 * 4.069;
-
   typedef enum logic [1:0] {
     PORT_SNAPSHOT,
     PORT_TYPE2

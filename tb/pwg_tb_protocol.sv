@@ -55,6 +55,7 @@ module pwg_tb_protocol
   // The domain is in reset at an edge when rst_n was low at the edge before,
   // because the pin is registered once. The clear then takes 240 more edges.
   bit          reset_registered = 1'b0;
+  bit          inputs_quiet = 1'b1;
   int unsigned clear_remaining = CLEAR_CYCLES;
 
   // Outputs are judged from the second edge of the first reset, once it has acted.
@@ -68,18 +69,19 @@ module pwg_tb_protocol
   logic [263:0] type2_held = '0;
   logic [263:0] weight_held = '0;
 
-  realtime quiet_start = 0.0;
-
   always @(posedge clk) begin
-    if (!core_quiet && !reset_registered) begin
-      quiet_start = $realtime;
-    end
+    inputs_quiet = core_quiet;
     core_quiet = !reset_registered || clear_remaining != 0;
+    inputs_quiet = inputs_quiet && core_quiet;
 
     // no transfer in reset or clear
-    if (core_quiet && core_power_up == 2) begin
+    // The input ports may still accept at the edge where the reset acts, the
+    // second that samples rst_n low, and that input is cleared.
+    if (inputs_quiet && core_power_up == 2) begin
       assert (!(snapshot_valid && snapshot_ready)) else fail("snapshot accepted in reset or post-reset clear");
       assert (!(type2_valid && type2_ready)) else fail("Type II vector accepted in reset or post-reset clear");
+    end
+    if (core_quiet && core_power_up == 2) begin
       assert (!weight_valid) else fail("weight_valid high in reset or post-reset clear");
     end
 
@@ -135,11 +137,11 @@ module pwg_tb_protocol
     if (!config_reset_registered || !cfg_rst_n) begin
       acknowledged = 1'b0;
     end else begin
-      // A request raised before the core reset has crossed to this side
-      // completes with zero, so only later ones must wait for the clear.
+      // A request that the port first samples after rst_n fell cannot have
+      // reached the core before its reset, so it waits for the clear.
       if (cfg_req && !request_before) begin
         acknowledged = 1'b0;
-        request_in_quiet = core_quiet && $realtime - quiet_start > RESET_CROSSING_NS;
+        request_in_quiet = core_quiet || !rst_n;
       end
 
       // the fabric may drop its request on the falling edge after cfg_ack rose
@@ -147,7 +149,7 @@ module pwg_tb_protocol
         assert (request_before) else fail("cfg_ack rose without a request");
         assert (!acknowledged) else fail("cfg_ack rose twice for one request");
         assert (!(cfg_we && cfg_rdata != 0)) else fail($sformatf("write to 0x%03h acknowledged with read data 0x%08h", cfg_addr, cfg_rdata));
-        assert (!(request_in_quiet && core_quiet))
+        assert (!(request_in_quiet && (core_quiet || !rst_n)))
           else fail($sformatf("request to 0x%03h raised in core reset or clear was acknowledged before the clear ended", cfg_addr));
         acknowledged = 1'b1;
       end
