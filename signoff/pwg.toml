@@ -58,14 +58,9 @@ reason = "held while the request level is high; the core loads them only after t
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.resp_data"]
-reason = "held while the acknowledge level is high; the port loads it only after the synchronized acknowledge rises"
+reason = "held while the acknowledge level is high; the port loads it, and tests it for a write handed back, only after the synchronized acknowledge rises"
 
 # coverage exclusions
-[[coverage.exclude]]
-module = "pwg_cfg_port"
-text = ["default: begin"]
-reason = "the state register holds only the four named codes, so the default arm is never taken"
-
 [[coverage.exclude]]
 module = "pwg_updater"
 text = ["default: entry_at"]
