@@ -351,3 +351,23 @@ means the stage did not produce the figure.
      - 2 from the router, 0 after the ECO
      - 15,413
      - `Seventh route <route_seventh.rst>`_, `Worst paths of the seventh route's sign-off run <paths_seventh.rst>`_
+   * - Function groups after the RTL repairs
+     - e3276e2, ``signoff run --only lock,design,bench,coverage,mutants``
+     - SIGNOFF FAIL (coverage: the register port's exclusion matched no point), then PASS of lock, design, bench and coverage at c006235 once it was removed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `RTL repairs after release 1.0 <rtl_repairs.rst>`_
+   * - Continuous integration, local
+     - c006235, ``bash .ci/run`` with an empty home folder, beside the eighth route
+     - every step passed in 814 s (global placement 669 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this row
