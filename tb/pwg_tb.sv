@@ -1087,6 +1087,18 @@ module pwg_tb;
   // Reset sequences
 
   int check_entries [3] = '{0, 13, 35};
+
+  // the sampled entries of a context that holds only the outer product hh^H
+  task automatic check_outer_product(int context_id, logic [255:0] h);
+    foreach (check_entries[n]) begin
+      logic [63:0] expected;
+      expected = outer_product_entry(h, check_entries[n]);
+      config_check(covariance_address(context_id, check_entries[n], 0), expected[31:0],
+                   $sformatf("entry %0d of context %0d", check_entries[n], context_id));
+      config_check(covariance_address(context_id, check_entries[n], 1), expected[63:32],
+                   $sformatf("entry %0d of context %0d", check_entries[n], context_id));
+    end
+  endtask
   logic [11:0] unmapped_addresses [6] = '{12'hD80, 12'hDFF, 12'hE08, 12'hE3F, 12'hEC0, 12'hFFF};
 
   // an offer raised directly, so it is on the port in the first cycle
@@ -1422,12 +1434,7 @@ module pwg_tb;
         h = random_vector(32768);
         offer(PORT_SNAPSHOT, 7, 0, h);
         wait_applied();
-        foreach (check_entries[n]) begin
-          logic [63:0] expected;
-          expected = outer_product_entry(h, check_entries[n]);
-          config_check(covariance_address(7, check_entries[n], 0), expected[31:0], $sformatf("entry %0d of context 7", check_entries[n]));
-          config_check(covariance_address(7, check_entries[n], 1), expected[63:32], $sformatf("entry %0d of context 7", check_entries[n]));
-        end
+        check_outer_product(7, h);
       end
     end
     $display("%s reset in the first %0d cycles of a request: answered before it from %0d cycles in for a read, %0d for a write, %0d for a command",
@@ -1661,12 +1668,7 @@ module pwg_tb;
     h = vector_of(re, im);
     offer(PORT_SNAPSHOT, 12, 0, h);
     wait_applied();
-    foreach (check_entries[n]) begin
-      logic [63:0] expected;
-      expected = outer_product_entry(h, check_entries[n]);
-      config_check(covariance_address(12, check_entries[n], 0), expected[31:0], $sformatf("entry %0d of context 12", check_entries[n]));
-      config_check(covariance_address(12, check_entries[n], 1), expected[63:32], $sformatf("entry %0d of context 12", check_entries[n]));
-    end
+    check_outer_product(12, h);
     config_write(ADDRESS_COMMAND, command_word(OPERATION_COMPUTE, 12));
     wait_results();
     if (results_done.size() == 0 || results_done[results_done.size() - 1].context_id != 12) begin
