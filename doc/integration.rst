@@ -11,7 +11,7 @@ what the chip team needs to place, supply, clock and test the block. The
 ports and their behaviour are defined in the interface specification, and
 the arithmetic, floorplan and clocking in the specification.
 
-The block is signed off as release 1.0. The checks that were not run, or
+The block is signed off as release 1.1. The checks that were not run, or
 that ran with a limit of their own, are listed at the end.
 
 Measured figures
@@ -19,7 +19,7 @@ Measured figures
 
 Every figure that depends on a run is kept in this table, so that it can be
 refreshed from the next signed-off run in one place. All of them come from
-the sixth route (release 1.0): its ``signoff run`` with every group in both
+the eighth route (release 1.1): its ``signoff run`` with every group in both
 modes, its loop report (``make report-loops`` on the final database with the
 flow's extracted SS parasitics) and its target check (``make
 check-signoff-targets``). All timing is at SS (0.63 V, 100 C) in the
@@ -33,43 +33,43 @@ functional mode, with extracted parasitics and 5% OCV.
      - Value
      - Source
    * - Setup slack, worst path
-     - +19.4 ps
+     - +24.2 ps
      - sign-off run
    * - Hold slack, worst over SS, TT and FF
-     - +2.5 ps (FF)
+     - +6.2 ps (FF)
      - sign-off run
    * - ``clk`` insertion delay from the pin, every flop and SRAM clock pin
-     - 202.8 ps (an SRAM clock pin, estimate) to 285.1 ps (limit 350 ps)
+     - 204.1 ps (an SRAM clock pin, estimate) to 290.0 ps (limit 350 ps)
      - loop report
    * - ``clk`` sinks
-     - 12,211 flops and 8 SRAM clock pins
+     - 12,221 flops and 8 SRAM clock pins
      - loop report
    * - Delay of the constraints' driving cell ahead of the ``clk`` pin
-     - 28.6 ps
+     - 27.5 ps
      - loop report
    * - Mean ``clk`` arrival at the registers, from the pin
-     - 238.5 ps
+     - 238.3 ps
      - loop report
    * - Clock skew and clock slew
-     - 52.2 ps and 25.6 ps
+     - 69.8 ps and 45.6 ps
      - sign-off run
    * - Accumulate-loop setup slack, lanes 0 and 1
-     - +323.2 ps and +412.3 ps
+     - +364.6 ps and +389.1 ps
      - loop report
    * - Setup slack from the product stage into the accumulator, lanes 0 and 1
-     - +147.1 ps and +289.3 ps
+     - +262.2 ps and +199.2 ps
      - loop report
    * - Static IR drop, worst rail
-     - 1.64% (10.3 mV on VDD, limit 2.5% or 15.75 mV)
+     - 1.69% (10.6 mV on VSS, limit 2.5% or 15.75 mV); VDD 1.64% (10.3 mV)
      - sign-off run
    * - IR drop left to the chip's grid within 2.5%
-     - 0.86% (5.4 mV)
+     - 0.81% (5.1 mV) on VSS, 0.86% (5.4 mV) on VDD
      - derived from the row above
    * - Power over the workload run
-     - 76.9 mW (46.4 mW in the SRAMs), about 122 mA at 0.63 V
+     - 77.4 mW (46.4 mW in the SRAMs), about 123 mA at 0.63 V
      - sign-off run, current derived
    * - Placed cells, utilization
-     - 112,056 cells, 53.1%
+     - 112,594 cells, 53.2%
      - target check
 
 Outline and placement
@@ -91,7 +91,7 @@ register files and the QR normalizer (Specification, Floorplan).
 Pins
 ----
 
-The pins were listed from the fourth route's final database, and the sixth
+The pins were listed from the fourth route's final database, and the eighth
 route's pins lie at the same places on the same layers. They are placed
 by ``flow/scripts/pins.tcl``. Positions are pin centres, in um from the
 die's south-west corner, along the edge. West and east pins alternate
@@ -323,7 +323,7 @@ use the project's own behavioural model of the macro.
 Open items and checks not run
 -----------------------------
 
-The sixth route's sign-off run ended SIGNOFF PASS, and every project check
+The eighth route's sign-off run ended SIGNOFF PASS, and every project check
 passed. The table lists what was not run, what was allowed, and the checks
 that passed with a limit of their own.
 
@@ -339,8 +339,8 @@ that passed with a limit of their own.
      - The kit has no antenna rules, so the block's antennas are not checked.
    * - drc, deck markers
      - not judged
-     - The deck ran on 85 of the die's 425 windows and found 47,543 markers
-       in 16 rules that stock blocks also break, which the sign-off command
+     - The deck ran on 85 of the die's 425 windows and found 48,178 markers
+       in 17 rules that stock blocks also break, which the sign-off command
        does not judge.
    * - LVS
      - no devices
@@ -360,7 +360,7 @@ that passed with a limit of their own.
        checks compare the RTL with the netlist at ``scan_en`` 0.
    * - Coverage and mutants
      - passed with exclusions
-     - Four coverage exclusions, each with its reason in the sign-off
+     - Three coverage exclusions, each with its reason in the sign-off
        configuration, and eight surviving mutants explained in the run
        record "Second mutant run".
    * - SPEF at FF

@@ -362,7 +362,7 @@ means the stage did not produce the figure.
      - -
      - `RTL repairs after release 1.0 <rtl_repairs.rst>`_
    * - Continuous integration, local
-     - c006235, ``bash .ci/run`` with an empty home folder, beside the eighth route
+     - c006235, ``bash .ci/run`` with an empty home folder, beside a first start of the eighth route that a machine shutdown stopped during detailed routing
      - every step passed in 814 s (global placement 669 s)
      - -
      - -
@@ -371,3 +371,13 @@ means the stage did not produce the figure.
      - -
      - -
      - this row
+   * - Eighth route
+     - 04407c9 (flow inputs as at c006235), in a fresh clone; one clean ``make signoff``
+     - GDS, views and SIGNOFF PASS, every project check passing, in 2 h 09 min
+     - +24.2 (sign-off)
+     - 0
+     - +6.2 (sign-off, FF)
+     - 0
+     - 1 from the router, 0 after the ECO
+     - 15,418
+     - `Eighth route <route_eighth.rst>`_, `Worst paths of the eighth route's sign-off run <paths_eighth.rst>`_
