@@ -381,3 +381,13 @@ means the stage did not produce the figure.
      - 1 from the router, 0 after the ECO
      - 15,418
      - `Eighth route <route_eighth.rst>`_, `Worst paths of the eighth route's sign-off run <paths_eighth.rst>`_
+   * - Release 1.1
+     - 56e337e, ``signoff run signoff/pwg.toml --release`` on the eighth route's database
+     - SIGNOFF PASS, 29 passed, record 20 of 20, in 1,285 s
+     - +24.2 (sign-off)
+     - 0
+     - +6.2 (sign-off, FF)
+     - -
+     - 0
+     - 15,418
+     - `Release 1.1 <release_1_1.rst>`_
