@@ -391,3 +391,13 @@ means the stage did not produce the figure.
      - 0
      - 15,418
      - `Release 1.1 <release_1_1.rst>`_
+   * - Continuous integration, local, release 1.1
+     - 56e337e, ``bash .ci/run`` with an empty home folder, in a clone of its own
+     - every step passed in 637 s (global placement 538 s, function groups 420 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this row
