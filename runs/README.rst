@@ -401,3 +401,13 @@ means the stage did not produce the figure.
      - -
      - -
      - this row
+   * - Second build of the eighth route
+     - db88e5b (flow inputs as at c006235), in a second clone; one clean ``make signoff`` without ``--record``
+     - GDS, views and SIGNOFF PASS (record 20 of 20), every project check passing, in 2 h 12 min; 41 of 41 stage stamps and outputs the same as the eighth route's
+     - +24.2 (sign-off)
+     - 0
+     - +6.2 (sign-off, FF)
+     - 0
+     - 1 from the router, 0 after the ECO
+     - 15,418
+     - `Eighth route <route_eighth.rst>`_

@@ -197,6 +197,20 @@ The pins in the abstract LEF lie where the integration notes list them
 (first and last pin of each group, their layers and spans, read from
 ``pwg.lef`` with a short script that is not part of the project).
 
+Second build
+------------
+
+A second clone at db88e5b (every flow input as at c006235), with an empty
+build folder, ran ``make signoff JOBS=12`` without ``--record``. It took
+2 h 12 min (7,940 s) and ended::
+
+    signoff exit-0: SIGNOFF PASS pwg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with every project check passing and the record check at 20 of 20 items,
+and ``make compare-checksums`` there printed ``PASS all 41 stamps and stage
+outputs agree`` against ``runs/checksums.txt``: every stage from synthesis
+to the final GDS wrote the same outputs as the eighth route.
+
 Not checked
 -----------
 
@@ -208,8 +222,6 @@ Not checked
 - The RTL check compared the netlist with the RTL at ``scan_en`` 0 only,
   and 2,479 of 37,948 compare points rest on 20,000 random cycles rather
   than a proof.
-- No second build of this flow input was made, so ``runs/checksums.txt``
-  is this run's table alone.
 - The four-state reset simulation leaves out the output bits that are
   unknown after reset by design (``weight_data`` 256, ``weight_context`` 6,
   ``scan_out`` 7).
