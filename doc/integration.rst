@@ -266,9 +266,8 @@ The register port is a four-phase handshake on ``cfg_clk``. The fabric raises
 ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, the block
 raises ``cfg_ack`` with ``cfg_rdata`` valid, the fabric drops ``cfg_req``,
 and the block drops ``cfg_ack``. A new request may start only while
-``cfg_ack`` is low. A register read or write takes 4 or 5 ``cfg_clk`` cycles,
-and any request other than a ``COMMAND`` write that waits for the queue at
-most 8 (Interface, Register port). Write data bits 12 to 15 and 24 to 31 are
+``cfg_ack`` is low. The interface gives how many ``cfg_clk`` cycles a request
+takes (Interface, Register port). Write data bits 12 to 15 and 24 to 31 are
 unread, so the fabric may drive them with any value.
 
 Both resets are synchronous and active low. ``rst_n`` must be held low for

@@ -147,7 +147,8 @@ Counted from the ``cfg_clk`` edge that raises ``cfg_req`` to the edge that
 raises ``cfg_ack``, a register read or write takes 4 or 5 ``cfg_clk`` cycles
 (about 20 core cycles), and a covariance read up to 7 while both input ports
 run at full rate. A request other than a ``COMMAND`` write that waits for the
-queue takes at most 8 ``cfg_clk`` cycles.
+queue takes at most 8 ``cfg_clk`` cycles. A request raised at the first or
+second ``cfg_clk`` edge that samples ``cfg_rst_n`` high takes up to 7.
 
 Register map
 ------------
